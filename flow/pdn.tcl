@@ -38,8 +38,12 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_width -pitch $topme
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 define_pdn_grid -name straps -voltage_domains CORE -starts_with POWER
+# The offset of three rows leaves the last pair 7.56 um inside the core's north
+# edge. With five rows (r06) the last VSS strap lay on the core's top rail and
+# was cut at the edge, so its TopVia1 array was shifted against the rail stack's
+# and the two merged into cuts 0.81 um long (TV1.a, eight markers).
 add_pdn_stripe -grid straps -layer Metal5 -width $metal5_width -pitch $metal5_pitch \
-  -spacing [expr {$row_height - $metal5_width}] -offset [expr {5 * $row_height}]
+  -spacing [expr {$row_height - $metal5_width}] -offset [expr {3 * $row_height}]
 add_pdn_connect -grid straps -layers {Metal5 TopMetal1}
 
 # SRAM GRID
