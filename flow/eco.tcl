@@ -25,7 +25,13 @@ proc read_extracted {database stem} {
 
 read_extracted $build_dir/7_route.odb $build_dir/7_route
 set ::clock_tree_built 1
-read_flow_constraints
+# The ECO works to sign-off's limits only (Liberty's and the SDC's), without the
+# 0.75 ns slew cap of the earlier stages: in r06 repair_design here buffered
+# nets for that cap alone, with new nets that had no parasitics, and one of its
+# wire buffers left tone_banks[1] A_DIN[11] at 0.971 ns against the SRAM's 0.595.
+read_constraints constraints/pnce_func.sdc
+unset_case_analysis [get_ports {scan_en test_mode}]
+set_max_delay 30.0 -from [get_ports {scan_en test_mode}]
 
 proc violations {} {
   set found {}
@@ -43,16 +49,22 @@ proc summary {title} {
       [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
       [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
   }
-  sta::redirect_string_begin
-  report_check_types -max_slew -max_capacitance -max_fanout -violators
-  set electrical [sta::redirect_string_end]
-  puts $report "  electrical violators: [llength [regexp -all -inline -line {VIOLATED} $electrical]]"
+  puts $report "  slew and capacitance violators: [electrical_violators]"
   close $report
+}
+
+# Fanout is left out, since the timer counts antenna diodes as loads and the
+# kit's limit does not.
+proc electrical_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set electrical [sta::redirect_string_end]
+  return [llength [regexp -all -inline -line {VIOLATED} $electrical]]
 }
 
 file delete $report_file
 summary "routed"
-set clean 1
+set clean [expr {[electrical_violators] == 0}]
 foreach slack [violations] {
   if {$slack < 0} {
     set clean 0
@@ -60,7 +72,7 @@ foreach slack [violations] {
 }
 if {$clean} {
   set report [open $report_file a]
-  puts $report "no timing violation, database passed on unchanged"
+  puts $report "no timing, slew or capacitance violation, database passed on unchanged"
   close $report
   write_db $build_dir/7_eco.odb
   exit
@@ -151,6 +163,7 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+set wide_rule 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set name [$net getName]
@@ -159,6 +172,13 @@ foreach net [$block getNets] {
     if {[dict exists $changed_cells [[$iterm getInst] getName]]} {
       set touched 1
     }
+  }
+  # A wide-rule net whose wiring the router loads from the database is torn up
+  # in pieces by its first pass (r06: ten trunk nets open after this stage), so
+  # those nets are rerouted whole from their guides, as in the routing stage.
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    set touched 1
+    incr wide_rule
   }
   if {$touched && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -174,7 +194,9 @@ detailed_route {*}$route_args
 # held here: a diode added to a trunk net has left it open after the reroute.
 # repair_antennas stops on a held net, and a violation left so shows in the
 # antenna report and at sign-off.
-for {set round 1} {$round <= 3} {incr round} {
+# r06 left one violation after the third round, so the rounds go on to five and
+# the last route is checked again.
+for {set round 1} {$round <= 5} {incr round} {
   if {![check_antennas -report_file $report_dir/eco_antennas.txt]} break
   if {[catch {repair_antennas $antenna_cell -ratio_margin 20 -diode_only} message]} {
     utl::warn FLW 36 "antenna repair stopped: $message"
@@ -182,6 +204,7 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   detailed_route {*}$route_args
 }
+check_antennas -report_file $report_dir/eco_antennas.txt
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
   $net setDoNotTouch false
@@ -194,7 +217,7 @@ global_connect
 check_placement -verbose
 
 set report [open $report_file a]
-puts $report "changed cells [dict size $changed_cells], rerouted nets $rerouted, router violations [detailed_route_num_drvs]"
+puts $report "changed cells [dict size $changed_cells], rerouted nets $rerouted (wide-rule $wide_rule), router violations [detailed_route_num_drvs]"
 close $report
 
 write_db $build_dir/7_eco.odb

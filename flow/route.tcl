@@ -50,7 +50,10 @@ if {$stage eq "global"} {
   timing_summary $report_dir/groute_timing.txt "after global route"
 
   # REPAIR
-  repair_design
+  # The margins cover the gap between the global-route estimate and sign-off's
+  # extraction on the SRAM pins: r06 met 0.595 ns and 64 fF here and came out
+  # at 74.8 fF on channel_banks[1] A_DOUT[3] once routed.
+  repair_design -slew_margin 10 -cap_margin 20
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_repair.rpt
@@ -62,8 +65,10 @@ if {$stage eq "global"} {
     remove_buffer_chains
     estimate_parasitics -global_routing
   }
-  # A hold margin of 0.03 ns left a 0.026 ns miss at the extracted fast corner.
-  repair_timing -hold -hold_margin 0.08
+  # A hold margin of 0.03 ns left a 0.026 ns miss at the extracted fast corner
+  # (r05), and 0.08 ns left -0.021 ns (r06), which the ECO stage then had to
+  # repair on the routed database.
+  repair_timing -hold -hold_margin 0.13
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
