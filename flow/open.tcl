@@ -48,6 +48,32 @@ proc read_flow_constraints {} {
   set_max_transition 0.75 [current_design]
 }
 
+# MACRO PIN BUFFERS
+# A buffer just outside the macro's pin edge, beside the pin: for an input it
+# drives the pin alone, for an output it drives the pin's whole net.
+proc iterm_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc buffer_macro_pin {iterm name} {
+  set offset_um 4.0
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set inst [$iterm getInst]
+  set macro_box [$inst getBBox]
+  set macro_mid [expr {([$macro_box yMin] + [$macro_box yMax]) / 2.0 / $dbu}]
+  lassign [iterm_xy $iterm] pin_x pin_y
+  set y [expr {$pin_y > $macro_mid ? $pin_y + $offset_um : $pin_y - $offset_um}]
+  if {[$iterm isOutputSignal]} {
+    insert_buffer -net [[$iterm getNet] getName] -buffer_cell sg13g2_buf_4 \
+      -location [list $pin_x $y] -buffer_name $name -net_name ${name}_net
+  } else {
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    insert_buffer -load_pins [list $pin] -buffer_cell sg13g2_buf_2 \
+      -location [list $pin_x $y] -buffer_name $name -net_name ${name}_net
+  }
+}
+
 # BUFFER CHAINS
 # repair_timing can string dozens of rebuffer cells in series on a side path
 # and then leave that path failing. Chains of four or more are taken out, and

@@ -30,6 +30,47 @@ if {[remove_buffer_chains]} {
   repair_timing -setup -setup_margin $place_setup_margin -max_utilization $place_max_utilization
   remove_buffer_chains
 }
+
+# SRAM PIN BUFFERS
+# The SRAM pins' limits (0.595 ns and 64 fF at the slow corner) are the
+# tightest in the design, and repair met them with drivers far from the macro:
+# in r07 buf_2 cells 480 to 500 um away drove tone_banks[1] A_DIN[11] and
+# channel_banks[0] A_BIST_DIN[44] to 0.63 and 0.70 ns once routed, and
+# channel_banks[0] A_DOUT[32] drove 230 um to its register, 71 fF. A signal pin
+# whose driver, or for an output whose farthest load, is more than
+# sram_reach_um away gets a buffer beside the pin, so that the long wire hangs on
+# a standard cell and the macro sees a short one.
+set sram_reach_um 100.0
+set block [ord::get_db_block]
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    lassign [iterm_xy $iterm] pin_x pin_y
+    set far 0
+    set tied 0
+    foreach other [$net getITerms] {
+      if {$other eq $iterm} continue
+      set master [[$other getInst] getMaster]
+      if {[$master getName] eq "sg13g2_antennanp"} continue
+      if {[string match sg13g2_tie* [$master getName]]} {
+        set tied 1
+      }
+      if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
+        lassign [iterm_xy $other] x0 y0
+        if {abs($x0 - $pin_x) + abs($y0 - $pin_y) > $sram_reach_um} {
+          set far 1
+        }
+      }
+    }
+    if {!$far || $tied || [llength [$net getBTerms]]} continue
+    buffer_macro_pin $iterm sram_pin_buffer_[incr sram_buffers]
+  }
+}
+utl::info FLW 39 "Placed $sram_buffers buffers beside SRAM pins with far drivers or loads."
+
 global_connect
 detailed_placement
 optimize_mirroring
