@@ -73,6 +73,14 @@ if {$stage eq "global"} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_timing.rpt
   estimate_parasitics -global_routing
+  # Hold buffers drive their nets' far ends too: in r08 one left
+  # tone_banks[1] A_DIN[10] at 0.61 ns against the SRAM's 0.595, so the limits
+  # are repaired once more before the diodes go in.
+  repair_design -slew_margin 10 -cap_margin 20
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/groute_congestion_electrical.rpt
+  estimate_parasitics -global_routing
   timing_summary $report_dir/groute_timing.txt "after repair"
 
   # LONG-NET DIODES
