@@ -119,6 +119,45 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# MACRO PINS
+# A slew or load miss at an SRAM pin gets a buffer beside the pin. In r06 and
+# r08 repair_design mended such pins here with wire buffers 460 um short of the
+# pin, sized on new nets that had no parasitics, and left A_DIN[11] of
+# tone_banks[1] at 0.97 and 0.89 ns against 0.595.
+proc violating_pins {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      lappend pins $name
+    }
+  }
+  return $pins
+}
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin ne "NULL"} {
+      dict set macro_pins [get_full_name $pin] $iterm
+    }
+  }
+}
+set macro_fixes 0
+set other_violators 0
+foreach name [lsort -unique [violating_pins]] {
+  if {[dict exists $macro_pins $name]} {
+    buffer_macro_pin [dict get $macro_pins $name] eco_pin_buffer_[incr macro_fixes]
+  } else {
+    incr other_violators
+  }
+}
+utl::info FLW 40 "Buffered $macro_fixes macro pins; $other_violators other slew or load violators."
+
 # The timer counts antenna diodes as loads, though the kit's fanout limit sets
 # them aside, and with the routing stage's diodes on every long net repair
 # buffered 487 nets for fanout alone. The diodes leave their nets while
@@ -133,7 +172,9 @@ foreach inst [$block getInsts] {
     $iterm disconnect
   }
 }
-repair_design
+if {$other_violators} {
+  repair_design
+}
 foreach {iterm net} $diode_pins {
   $iterm connect $net
 }
