@@ -10,7 +10,7 @@ STAGE := scripts/run_stage.sh
 HASH := scripts/hash_inputs.sh
 OUT := $(BUILD_DIR)
 
-.PHONY: pin-order check-pin-order latency all synth floorplan pdn global_place place check-floorplan check-floorplan-faults \
+.PHONY: pin-order check-pin-order check-pin-order-final latency all synth floorplan pdn global_place place check-floorplan check-floorplan-faults \
   xcheck xcheck-fault power-sources check-power-sources early lock-design-bench ci signoff validate clean FORCE
 all: place
 
@@ -116,6 +116,12 @@ check-pin-order: $(OUT)/4_place.odb
 	PIN_DB=$< PIN_ORDER=$(TEST_DIR)/pin_order.txt $(OPENROAD) scripts/pin_order.tcl
 	diff -q doc/pin_order.txt $(TEST_DIR)/pin_order.txt || \
 	  { echo "doc/pin_order.txt is stale: run make pin-order"; exit 1; }
+# The same list read from the final routed database, which the hand-off views come from.
+check-pin-order-final: $(OUT)/8_final.odb
+	@mkdir -p $(TEST_DIR)
+	PIN_DB=$< PIN_ORDER=$(TEST_DIR)/pin_order_final.txt $(OPENROAD) scripts/pin_order.tcl
+	diff -q doc/pin_order.txt $(TEST_DIR)/pin_order_final.txt || \
+	  { echo "doc/pin_order.txt differs from the final layout's pins"; exit 1; }
 
 check-power-sources: $(OUT)/3_pdn.odb
 	@mkdir -p $(TEST_DIR)
@@ -141,7 +147,7 @@ latency:
 -include flow/backend.mk
 # The sign-off command runs first, and each of the project's own checks runs
 # whatever it says, so that one call reports every miss.
-SIGNOFF_CHECKS := check-floorplan check-pin-order xcheck latency backend-checks
+SIGNOFF_CHECKS := check-floorplan check-pin-order check-pin-order-final xcheck latency backend-checks
 signoff: place $(BACKEND_VIEWS)
 	@status=0; \
 	$(SIGNOFF) run signoff/pnce.toml -j $(THREADS) --out build/signoff/pnce || status=1; \

@@ -3,7 +3,7 @@
 BACKEND_OPENROAD := openroad -no_init -threads 4 -exit
 BACKEND_SETTINGS := $(SETTINGS) flow/parasitics.tcl constraints/pnce_func.sdc constraints/pnce_electrical.sdc
 
-.PHONY: cts groute route eco final views check-clock check-fanout scan-shift backend-checks backend-check-faults
+.PHONY: cts groute route eco final views update-views check-clock check-fanout scan-shift backend-checks backend-check-faults
 
 # STAGE ORDER
 # Each stage's input stamp waits for the stage before, so that make signoff
@@ -57,6 +57,15 @@ $(OUT)/pnce_%.lib: $(OUT)/8_final.odb $(BACKEND_SETTINGS)
 BACKEND_VIEWS := $(OUT)/8_final.odb $(OUT)/8_final_func.sdc $(OUT)/8_final_shift.sdc \
   $(OUT)/pnce_slow.lib $(OUT)/pnce_fast.lib
 views: $(BACKEND_VIEWS)
+
+# COMMITTED VIEWS
+# The abstract and the timing models that chip integration reads are committed
+# in views/, copied by this target from a signed-off run; sign-off's rebuilt
+# check holds them to the ones that each run builds.
+COMMITTED_VIEWS := pnce.lef pnce_slow.lib pnce_fast.lib
+update-views: $(BACKEND_VIEWS)
+	@mkdir -p views
+	for view in $(COMMITTED_VIEWS); do cp $(OUT)/$$view views/$$view; done
 
 # CHECKS
 # Clock latency, skew, boundary window and clock-path slew, at each corner and mode.
