@@ -11,6 +11,13 @@ set_dont_use $place_dont_use
 source flow/clone.tcl
 global_connect
 
+# PORT BUFFERS
+# Sign-off asks for a buffer at every port that switches. Without this step the
+# register outputs and the inputs drove or met the ports directly wherever repair
+# had not buffered the net anyway (r06: 116 ports, r07: 88, bist_rdata first).
+# The clock ports feed the trunk's root buffer.
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+
 # ELECTRICAL REPAIR
 estimate_parasitics -placement
 repair_design
