@@ -452,6 +452,14 @@ foreach iterm $sram_clock_pins {
 }
 detailed_placement
 
+# FANOUT LIMIT
+# The kit's fanout limit of 8 binds clock nets too, and the tree builder leaves
+# the root of a small tree driving up to 32 leaf buffers. Such loads are split
+# by place into groups of at most eight, each behind a buffer of its own at the
+# group's centre. Antenna diodes do not count.
+set split_cell sg13g2_buf_8
+set split_index 0
+
 proc clock_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -461,83 +469,6 @@ proc clock_loads {net} {
   }
   return $loads
 }
-
-# LEAF REACH
-# The tree builder's leaf buffers sit on its grid, and where registers are
-# sparse a leaf net runs far: in r06 a buf_16 at (285, 452) drove registers down
-# to (263, 17) over 0.32 pF of wire, and three clock pins reached 216 ps at the
-# typical corner against 150. Registers over leaf_reach_um from their leaf
-# buffer move, in groups of nearby pins, to a buffer of the same kind at the
-# group's centre, driven from the leaf buffer's own input net, so that the path
-# keeps its number of stages. Where that input net already has eight loads or
-# is a wide-rule trunk net, the group stays on its leaf: hung below the leaf
-# buffer instead, it came out 0.14 ns after its neighbours at the slow corner.
-set leaf_reach_um 250.0
-set leaf_group_um 120.0
-set leaf_index 0
-set leaf_moved 0
-set leaf_kept 0
-proc register_clock_pin {iterm} {
-  return [expr {[$iterm isInputSignal] && [[$iterm getInst] findITerm SCD] ne "NULL"}]
-}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
-  lassign [pin_xy $driver] driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    if {![register_clock_pin $iterm]} continue
-    lassign [pin_xy $iterm] x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $leaf_reach_um} {
-      lappend far [list $iterm $x $y]
-    }
-  }
-  while {[llength $far]} {
-    lassign [lindex $far 0] seed seed_x seed_y
-    set group {}
-    set rest {}
-    foreach entry $far {
-      lassign $entry iterm x y
-      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $leaf_group_um} {
-        lappend group $iterm
-      } else {
-        lappend rest $entry
-      }
-    }
-    set far $rest
-    set leaf [$driver getInst]
-    set feed [[$leaf findITerm A] getNet]
-    # A leaf left with no load of its own keeps its pins too.
-    if {[$feed getNonDefaultRule] ne "NULL" || [llength [clock_loads $feed]] >= 8
-        || [llength [clock_loads $net]] <= [llength $group]} {
-      incr leaf_kept [llength $group]
-      continue
-    }
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clock_reach_[incr leaf_index]]
-    place_at_centre $buffer $group
-    set output [odb::dbNet_create $block [$buffer getName]_net]
-    $output setSigType CLOCK
-    [$buffer findITerm X] connect $output
-    foreach iterm $group {
-      $iterm disconnect
-      $iterm connect $output
-      incr leaf_moved
-    }
-    [$buffer findITerm A] connect $feed
-  }
-}
-utl::info FLW 38 "Moved $leaf_moved far register clock pins to $leaf_index buffers of their own, kept $leaf_kept on full feeds."
-detailed_placement
-
-# FANOUT LIMIT
-# The kit's fanout limit of 8 binds clock nets too, and the tree builder leaves
-# the root of a small tree driving up to 32 leaf buffers. Such loads are split
-# by place into groups of at most eight, each behind a buffer of its own at the
-# group's centre. Antenna diodes do not count.
-set split_cell sg13g2_buf_8
-set split_index 0
-
 
 proc bisect {iterms} {
   if {[llength $iterms] <= 8} {
@@ -587,6 +518,36 @@ foreach net [$block getNets] {
 }
 utl::info FLW 35 "Split $split_nets clock nets over 8 loads with $split_index buffers."
 detailed_placement
+
+# LONG LEAF NETS
+# Where registers are sparse a leaf net runs far: in r07 buf_16 leaves drove
+# 0.24 to 0.28 pF over up to 460 um to the reset synchronizers and the BIST
+# release register on the south edge, and six clock pins reached 180 to 207 ps
+# at the typical corner against 150, although the drivers' own edges were 39 to
+# 64 ps: the wire's resistance makes the slew. Such nets take the trunk's rule of
+# double width and spacing, which halves that resistance and leaves the tree's
+# stages as they are. Moving the far registers behind buffers of their own (r08)
+# added a stage on their path or a long wire on the feed, and put a port register
+# 0.43 ns after the port registers' mean.
+set leaf_reach_um 250.0
+set wide_leaves 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  lassign [pin_xy $driver] driver_x driver_y
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [pin_xy $iterm] x y
+    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+  }
+  if {$reach > $leaf_reach_um} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr wide_leaves
+  }
+}
+utl::info FLW 38 "Gave $wide_leaves clock nets reaching over $leaf_reach_um um the wide rule."
 
 # LATENCY BALANCE
 # The gate copies' trees and the taps' own trees come out within a few tenths
