@@ -3,7 +3,7 @@
 BACKEND_OPENROAD := openroad -no_init -threads 4 -exit
 BACKEND_SETTINGS := $(SETTINGS) flow/parasitics.tcl constraints/pnce_func.sdc constraints/pnce_electrical.sdc
 
-.PHONY: cts groute route eco final views update-views check-clock check-fanout scan-shift backend-checks backend-check-faults
+.PHONY: cts groute route eco final views update-views layout-picture check-clock check-fanout scan-shift backend-checks backend-check-faults
 
 # STAGE ORDER
 # Each stage's input stamp waits for the stage before, so that make signoff
@@ -57,6 +57,12 @@ $(OUT)/pnce_%.lib: $(OUT)/8_final.odb $(BACKEND_SETTINGS)
 BACKEND_VIEWS := $(OUT)/8_final.odb $(OUT)/8_final_func.sdc $(OUT)/8_final_shift.sdc \
   $(OUT)/pnce_slow.lib $(OUT)/pnce_fast.lib
 views: $(BACKEND_VIEWS)
+
+# LAYOUT PICTURE
+# The routed layout with the kit's layer colours, for runs/.
+layout-picture: $(OUT)/8_final.odb
+	$(PYTHON_EXE) scripts/layout_picture.py $(OUT)/final.gds \
+	  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $(OUT)/layout.png 1600
 
 # COMMITTED VIEWS
 # The abstract and the timing models that chip integration reads are committed

@@ -231,10 +231,17 @@ global_route -end_incremental -congestion_report_file $report_dir/eco_congestion
 # REROUTE
 set route_args [list -droute_end_iter 64 -or_seed 7 -verbose 1 -output_drc $report_dir/eco_drc.rpt]
 detailed_route {*}$route_args
-# The clock trunk carries its diodes from the tree stage, and the tree stays
-# held here: a diode added to a trunk net has left it open after the reroute.
-# repair_antennas stops on a held net, and a violation left so shows in the
-# antenna report and at sign-off.
+# The clock nets are released before the antenna rounds: with the trunk
+# rerouted whole, a trunk net can break the ratio, and repair_antennas stopped on
+# a held one (ODB-0373, clock_trunk_21_net in the hedge run of r09), leaving an
+# unconnected diode on a filler's site.
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  $net setDoNotTouch false
+  foreach iterm [$net getITerms] {
+    [$iterm getInst] setDoNotTouch false
+  }
+}
 # r06 left one violation after the third round, so the rounds go on to five and
 # the last route is checked again.
 for {set round 1} {$round <= 5} {incr round} {
@@ -246,13 +253,6 @@ for {set round 1} {$round <= 5} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas -report_file $report_dir/eco_antennas.txt
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  $net setDoNotTouch false
-  foreach iterm [$net getITerms] {
-    [$iterm getInst] setDoNotTouch false
-  }
-}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -86,6 +86,50 @@ that decided something.
      - 32
      - 45,909 logic, 68,888 placed (diodes included)
      - 924,981
+   * - r07
+     - 5bab549, clean checkout
+     - 2
+     - sign-off (routed, ECO passed on unchanged)
+     - +0.372
+     - 0
+     - +0.043 func, +0.043 shift
+     - 0
+     - 8
+     - 68,440 placed
+     - 922,573
+   * - r08
+     - 49c1f24, clean checkout
+     - 2
+     - sign-off (routed, one ECO round)
+     - +0.167
+     - 0
+     - +0.075 func, +0.075 shift
+     - 0
+     - 0
+     - 69,182 placed
+     - 933,600
+   * - r08b
+     - r08's global placement, bb747f2 and 6534a1f
+     - 2
+     - sign-off (routed, ECO passed on unchanged)
+     - (flow +0.099)
+     - 0
+     - (flow +0.036)
+     - 0
+     - 0
+     -
+     -
+   * - r09
+     - 3451dcd, clean checkout
+     - 2
+     - sign-off (routed, ECO passed on unchanged)
+     - +0.319
+     - 0
+     - +0.060 func, +0.090 shift
+     - 0
+     - 0
+     - 70,260 placed
+     - 940,864
 
 Records:
 
@@ -97,3 +141,6 @@ Records:
 - r05_first_signoff.rst: the first whole sign-off run, its failures and the fixes that followed
 - rc_correlation.rst: the flow's wire estimates against sign-off's extraction, before and after
 - r06_freeze_signoff.rst: the frozen RTL through make signoff from a clean checkout
+- r07_r09_closure.rst: r07 to r09, the closure runs, the hedge run and what is open after r09
+- signoff.csv: the figures of r09, written by ``signoff run --record``
+- layout.png: the routed layout of r09 (``make layout-picture``)

@@ -83,3 +83,18 @@ reason = "scan flops replace the flops at the floorplan and the chains are stitc
 what = "unread_input"
 names = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
 reason = "no register of the map has bits 15 to 13, so the port's top three data bits are never read"
+
+# HAND-OFF VIEWS
+# The abstract and the timing models in views/ are copied from a signed-off run
+# by make update-views, and must equal the ones that each run builds.
+[[rebuilt]]
+committed = "views/pnce.lef"
+built = "build/pnce/pnce.lef"
+
+[[rebuilt]]
+committed = "views/pnce_slow.lib"
+built = "build/pnce/pnce_slow.lib"
+
+[[rebuilt]]
+committed = "views/pnce_fast.lib"
+built = "build/pnce/pnce_fast.lib"
