@@ -66,7 +66,7 @@ layout-picture: $(OUT)/8_final.odb
 
 # COMMITTED VIEWS
 # The abstract and the timing models that chip integration reads are committed
-# in views/, copied by this target from a signed-off run; sign-off's rebuilt
+# in views/, copied by this target from the run that the README names; sign-off's rebuilt
 # check holds them to the ones that each run builds.
 COMMITTED_VIEWS := pnce.lef pnce_slow.lib pnce_fast.lib
 update-views: $(BACKEND_VIEWS)

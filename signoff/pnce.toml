@@ -85,7 +85,7 @@ names = ["reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]"]
 reason = "no register of the map has bits 15 to 13, so the port's top three data bits are never read"
 
 # HAND-OFF VIEWS
-# The abstract and the timing models in views/ are copied from a signed-off run
+# The abstract and the timing models in views/ are copied from the run that the README names
 # by make update-views, and must equal the ones that each run builds.
 [[rebuilt]]
 committed = "views/pnce.lef"
