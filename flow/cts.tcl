@@ -519,35 +519,104 @@ foreach net [$block getNets] {
 utl::info FLW 35 "Split $split_nets clock nets over 8 loads with $split_index buffers."
 detailed_placement
 
-# LONG LEAF NETS
-# Where registers are sparse a leaf net runs far: in r07 buf_16 leaves drove
-# 0.24 to 0.28 pF over up to 460 um to the reset synchronizers and the BIST
-# release register on the south edge, and six clock pins reached 180 to 207 ps
-# at the typical corner against 150, although the drivers' own edges were 39 to
-# 64 ps: the wire's resistance makes the slew. Such nets take the trunk's rule of
-# double width and spacing, which halves that resistance and leaves the tree's
-# stages as they are. Moving the far registers behind buffers of their own (r08)
-# added a stage on their path or a long wire on the feed, and put a port register
-# 0.43 ns after the port registers' mean.
-set leaf_reach_um 250.0
-set wide_leaves 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] ne "NULL"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  lassign [pin_xy $driver] driver_x driver_y
-  set reach 0.0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    lassign [pin_xy $iterm] x y
-    set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
-  }
-  if {$reach > $leaf_reach_um} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr wide_leaves
+# STRIP LEAVES
+# Registers in the strip between the core's south edge and the south macro row
+# are reached from above the row only through the channels between the macros,
+# since the macros block Metal4, the clock's only vertical layer below
+# TopMetal1. A leaf net with loads on both sides of the row carries that detour
+# wire: in the hedge run of r09 three reset and BIST registers in the strip
+# under channel_banks[0] read 254 to 263 ps at the typical corner (limit 150)
+# on leaves above the row whose nets carried 0.29 to 0.32 pF, and the leaves'
+# loads above the row 130 to 135 ps. The wide rule on such nets (r09) made them
+# slower, and moving strip registers to a sibling on the leaf's feed net (r08)
+# hung the detour on the feed and put a port register 0.43 ns late.
+# Each leaf net's strip loads now go, in groups of nearby pins, to a buffer in
+# the strip at the group's centre. The group buffers hang on a buffer of the
+# leaf's own kind beside the leaf on the leaf's feed net, which drives the
+# detour wire alone, so that the loads above the row keep a short net. Where
+# the leaf has no load above the row, or its feed already has eight loads, the
+# group buffers hang on the leaf net itself. A strip register thus gets one
+# stage more than its neighbours above the row; the latency balance below
+# measures the trees with it.
+set strip_cell sg13g2_buf_8
+set strip_group_um 120.0
+set strip_bottom $core_top
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[microns [$box yMin]] < ($core_y + $core_top) / 2} {
+    set strip_bottom [expr {min($strip_bottom, [microns [$box yMin]])}]
   }
 }
-utl::info FLW 38 "Gave $wide_leaves clock nets reaching over $leaf_reach_um um the wide rule."
+proc register_clock_pin {iterm} {
+  return [expr {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [[$iterm getInst] findITerm SCD] ne "NULL"}]
+}
+set strip_nets 0
+set strip_pins 0
+set strip_index 0
+set strip_report [open $report_dir/cts_strip.txt w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set leaf [$driver getInst]
+  if {![string match sg13g2_buf_* [[$leaf getMaster] getName]]} continue
+  lassign [pin_xy $driver] driver_x driver_y
+  if {$driver_y < $strip_bottom} continue
+  set strip {}
+  set above 0
+  foreach iterm [$net getITerms] {
+    if {![register_clock_pin $iterm]} continue
+    lassign [pin_xy $iterm] x y
+    if {$y < $strip_bottom} {
+      lappend strip [list $iterm $x $y]
+    } else {
+      incr above
+    }
+  }
+  if {![llength $strip]} continue
+  incr strip_nets
+  set feed [[$leaf findITerm A] getNet]
+  set source $net
+  if {$above > 0 && [llength [clock_loads $feed]] < 8} {
+    set sibling [odb::dbInst_create $block [$leaf getMaster] clock_strip_[incr strip_index]]
+    $sibling setLocation {*}[$leaf getLocation]
+    $sibling setPlacementStatus PLACED
+    [$sibling findITerm A] connect $feed
+    set source [odb::dbNet_create $block [$sibling getName]_net]
+    $source setSigType CLOCK
+    [$sibling findITerm X] connect $source
+  }
+  while {[llength $strip]} {
+    lassign [lindex $strip 0] seed seed_x seed_y
+    set group {}
+    set rest {}
+    foreach entry $strip {
+      lassign $entry iterm x y
+      if {[llength $group] < 8 && abs($x - $seed_x) + abs($y - $seed_y) <= $strip_group_um} {
+        lappend group $iterm
+      } else {
+        lappend rest $entry
+      }
+    }
+    set strip $rest
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $strip_cell] clock_strip_[incr strip_index]]
+    place_at_centre $buffer $group
+    set output [odb::dbNet_create $block [$buffer getName]_net]
+    $output setSigType CLOCK
+    [$buffer findITerm X] connect $output
+    foreach iterm $group {
+      puts $strip_report [format "%-40s %-28s %s" [[$iterm getInst] getName] [$net getName] [$buffer getName]]
+      $iterm disconnect
+      $iterm connect $output
+      incr strip_pins
+    }
+    [$buffer findITerm A] connect $source
+  }
+}
+close $strip_report
+utl::info FLW 38 "Moved $strip_pins strip register clock pins of $strip_nets leaf nets to $strip_index buffers below the south macro row (y < $strip_bottom um)."
+detailed_placement
 
 # LATENCY BALANCE
 # The gate copies' trees and the taps' own trees come out within a few tenths
