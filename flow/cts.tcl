@@ -532,12 +532,19 @@ detailed_placement
 # hung the detour on the feed and put a port register 0.43 ns late.
 # Each leaf net's strip loads now go, in groups of nearby pins, to a buffer in
 # the strip at the group's centre. The group buffers hang on a buffer of the
-# leaf's own kind beside the leaf on the leaf's feed net, which drives the
-# detour wire alone, so that the loads above the row keep a short net. Where
-# the leaf has no load above the row, or its feed already has eight loads, the
-# group buffers hang on the leaf net itself. A strip register thus gets one
-# stage more than its neighbours above the row; the latency balance below
-# measures the trees with it.
+# leaf's own kind that drives the detour wire alone, so that the loads above
+# the row keep a short net. That buffer sits beside the leaf's own driver, on
+# the driver's input net, so that the strip registers keep the stage count of
+# their neighbours; where that net is a wide-rule trunk net or has eight loads,
+# it sits beside the leaf on the leaf's input net, and where that is full too or
+# the leaf has no load above the row, the group buffers hang on the leaf net.
+# Stage reruns from the hedge run's placement, read on the routed database with
+# the flow's extraction: with every sibling beside the leaf (one stage more for
+# the strip registers), typical clock-pin slew was 67 ps at worst, but the
+# strip registers came 0.3 to 0.55 ns late and the clock check failed (skew
+# 0.619 ns, a port register 0.459 ns from the mean at the slow corner); with
+# the siblings one level up where they can go, 68 ps, skew 0.460 ns, insertion
+# 2.501 ns and the worst port register 0.250 ns from the mean.
 set strip_cell sg13g2_buf_8
 set strip_group_um 120.0
 set strip_bottom $core_top
@@ -554,6 +561,7 @@ proc register_clock_pin {iterm} {
 set strip_nets 0
 set strip_pins 0
 set strip_index 0
+set strip_upper 0
 set strip_report [open $report_dir/cts_strip.txt w]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -578,7 +586,24 @@ foreach net [$block getNets] {
   incr strip_nets
   set feed [[$leaf findITerm A] getNet]
   set source $net
-  if {$above > 0 && [llength [clock_loads $feed]] < 8} {
+  # The sibling hangs one level above the leaf where it can, beside the leaf's
+  # own driver, so that the strip registers keep the stage count of their
+  # neighbours: the detour wire then stands in for the leaf's stage.
+  set upper [$feed getFirstOutput]
+  set parent NULL
+  if {$upper ne "NULL" && [string match sg13g2_buf_* [[[$upper getInst] getMaster] getName]]} {
+    set parent [[[$upper getInst] findITerm A] getNet]
+  }
+  if {$parent ne "NULL" && [$parent getNonDefaultRule] eq "NULL" && [llength [clock_loads $parent]] < 8} {
+    set sibling [odb::dbInst_create $block [$leaf getMaster] clock_strip_[incr strip_index]]
+    $sibling setLocation {*}[[$upper getInst] getLocation]
+    $sibling setPlacementStatus PLACED
+    [$sibling findITerm A] connect $parent
+    set source [odb::dbNet_create $block [$sibling getName]_net]
+    $source setSigType CLOCK
+    [$sibling findITerm X] connect $source
+    incr strip_upper
+  } elseif {$above > 0 && [llength [clock_loads $feed]] < 8} {
     set sibling [odb::dbInst_create $block [$leaf getMaster] clock_strip_[incr strip_index]]
     $sibling setLocation {*}[$leaf getLocation]
     $sibling setPlacementStatus PLACED
@@ -615,7 +640,7 @@ foreach net [$block getNets] {
   }
 }
 close $strip_report
-utl::info FLW 38 "Moved $strip_pins strip register clock pins of $strip_nets leaf nets to $strip_index buffers below the south macro row (y < $strip_bottom um)."
+utl::info FLW 38 "Moved $strip_pins strip register clock pins of $strip_nets leaf nets to $strip_index buffers below the south macro row (y < $strip_bottom um), $strip_upper of them fed from one level up."
 detailed_placement
 
 # LATENCY BALANCE
