@@ -3,7 +3,7 @@
 BACKEND_OPENROAD := openroad -no_init -threads 4 -exit
 BACKEND_SETTINGS := $(SETTINGS) flow/parasitics.tcl constraints/pnce_func.sdc constraints/pnce_electrical.sdc
 
-.PHONY: cts groute route eco final views update-views layout-picture check-clock check-fanout scan-shift backend-checks backend-check-faults
+.PHONY: cts groute route eco final views update-views layout-picture worst-paths check-clock check-fanout scan-shift backend-checks backend-check-faults
 
 # STAGE ORDER
 # Each stage's input stamp waits for the stage before, so that make signoff
@@ -86,6 +86,20 @@ check-clock: $(OUT)/8_final.odb
 check-fanout: $(OUT)/8_final.odb
 	FANOUT_DB=$(OUT)/8_final.odb $(BACKEND_OPENROAD) scripts/check_fanout.tcl > $(OUT)/logs/check_fanout.log 2>&1; \
 	  status=$$?; grep -E '^(u_|[0-9]+ registers|FAIL|PASS)' $(OUT)/logs/check_fanout.log; exit $$status
+
+# WORST PATHS
+# The worst setup (slow) and hold (fast) path of each path class in each mode,
+# on the final database with sign-off's own extraction, after make signoff.
+SIGNOFF_SPEF_slow := build/signoff/pnce/parasitics/slow_1p08V_125C.spef
+SIGNOFF_SPEF_fast := build/signoff/pnce/parasitics/fast_1p32V_m40C.spef
+worst-paths: $(OUT)/8_final.odb
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  spef=$(SIGNOFF_SPEF_slow); [ $$corner = fast ] && spef=$(SIGNOFF_SPEF_fast); \
+	  WP_CORNER=$$corner WP_MODE=$$mode WP_DB=$(OUT)/8_final.odb WP_SPEF=$$spef \
+	    WP_OUT=$(OUT)/reports/worst_paths_$${mode}_$$corner.txt $(BACKEND_OPENROAD) scripts/worst_paths.tcl \
+	    > $(OUT)/logs/worst_paths_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|PASS)' $(OUT)/logs/worst_paths_$${mode}_$$corner.log || { echo "FAIL worst_paths $$mode $$corner: no verdict"; status=1; }; \
+	done; done; exit $$status
 
 scan-shift: $(OUT)/8_final.odb
 	scripts/run_scan_shift.sh $(OUT)/8_final.v $(OUT)/scan_shift
