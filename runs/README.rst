@@ -130,6 +130,61 @@ that decided something.
      - 0
      - 70,260 placed
      - 940,864
+   * - r10
+     - 99143dd, clean checkout
+     - 2
+     - detailed routing (stopped; r10d read instead)
+     - (flow +0.042 at global route)
+     -
+     - (flow -0.059 at global route)
+     -
+     -
+     -
+     -
+   * - r10d
+     - r09h's placement, 99143dd's tree
+     - 2
+     - ECO (one round), own checks
+     - (flow +0.154)
+     - 0
+     - (flow +0.034)
+     - 0
+     -
+     -
+     -
+   * - r10e
+     - r09h's placement, bfb9bd6's tree
+     - 2
+     - sign-off (routed, ECO passed on unchanged), --record
+     - +0.308
+     - 0
+     - +0.081 func, +0.081 shift
+     - 0
+     - 0
+     - 70,228 placed
+     - 940,930
+   * - r11
+     - 5ff4889, clean checkout
+     - 2
+     - detailed routing (stopped; same tree and global route as r10e)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - r12
+     - 35ce5ce, clean checkout (release 1.0)
+     - 2
+     - sign-off (routed, ECO passed on unchanged)
+     - +0.308
+     - 0
+     - +0.081 func, +0.081 shift
+     - 0
+     - 0
+     - 70,228 placed
+     - 940,930
 
 Records:
 
@@ -142,5 +197,7 @@ Records:
 - rc_correlation.rst: the flow's wire estimates against sign-off's extraction, before and after
 - r06_freeze_signoff.rst: the frozen RTL through make signoff from a clean checkout
 - r07_r09_closure.rst: r07 to r09, the closure runs, the hedge run and what is open after r09
-- signoff.csv: the figures of r09, written by ``signoff run --record``
-- layout.png: the routed layout of r09 (``make layout-picture``)
+- r10_r12_closure.rst: r10 to r12, the strip leaves that closed the clock-pin slew, and the release run
+- r12_worst_paths.rst: the worst setup and hold path of each path class in r12 (``make worst-paths``)
+- signoff.csv: the figures of r10e, written by ``signoff run --record``; r12 lies within the record check's bounds of them
+- layout.png: the routed layout of r12 (``make layout-picture``)

@@ -10,69 +10,74 @@ the tones, the channel, the decisions and the output.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of run r09 (final.gds with the kit's layer colours, SRAMs
-in yellow along the north and south edges), drawn by `scripts/layout_picture.py`
+The picture is the routed layout of run r12, the release run (final.gds with the kit's
+layer colours, SRAMs in yellow along the north and south edges), drawn by `scripts/layout_picture.py`
 (`make layout-picture`).
 
-## Status: not signed off, release 1.0 not made
+## Status: signed off, release 1.0
 
-Run r09 is `make signoff` from a clean checkout of 3451dcd (RTL frozen at 1582bd9). Every
-check of `signoff run signoff/pnce.toml` passes except `clocks`: the clock-pin slew at the
-typical corner is 298.67 ps against 150 on 19 of 5,163 clock pins. Timing is met in both
-modes at every corner, and routing, DRC, LVS, antenna, parasitics, electrical, power and
-IR drop pass. The verdict of the make run is SIGNOFF FAIL, on `clocks` and on `record`,
-since runs/signoff.csv did not exist yet; the record was then written by
-`signoff run signoff/pnce.toml --record` on r09's build (SIGNOFF OPEN: 28 checks passed, the rebuilt check on the committed views among them, and `clocks` open), with the
-clocks item on the pending list. `signoff run --release` was not run: it fails any open
-item, and `clocks` is open. The project's own checks on r09: floorplan and scan (53.98%, nine chains), pin order on the placed and the final database, X check, write-back latency 22, clock (insertion 2.411 ns slow, skew 0.358 ns, port registers within 0.172 ns of their mean), fanout (largest copy 16 leaf pins) and the scan shift through all nine chains all pass.
+Release 1.0 is the commit that carries this README. Its design and flow files are those of
+35ce5ce, from which run r12 was made: `make signoff` in a fresh clone of 35ce5ce with
+`build/` linked to an empty folder under /var/cache and an empty HOME (RTL frozen at
+1582bd9). Its verdict is SIGNOFF PASS: 30 checks passed; not applicable: lock (the clone
+has no lock folder beside it), frozen, levels, faults. The project's own checks in the
+same run all pass: floorplan and scan (53.98%, nine chains), pin order on the placed and
+the final database, X check, write-back latency 22, clock (insertion 2.501 ns slow, skew
+0.460 ns, port registers within 0.250 ns of their mean), fanout (largest copy 16 leaf
+pins) and the scan shift through all nine chains.
 
-The open item and its cause are in `signoff/pending` and in the run record "r07 to r09:
-closure of the frozen design". Two fixes were run: registers far from their leaf buffer
-moved to sibling buffers (r08) met the slew (135 ps) but made a port register arrive
-0.43 ns from the port registers' mean and the insertion 2.69 ns, which the project's
-clock check fails; the trunk's double-width rule on the long leaf nets (r09) made those
-nets slower. A third, a buffer below the leaf at the far registers, was reasoned out and
-not run: it adds a stage where the port registers' window (0.3 ns) already had 0.07 ns
-left in r07.
+`signoff run signoff/pnce.toml --release`, run in the project's own checkout on r12's
+build (so that the lock is compared), gave SIGNOFF PASS with the release bars: 31 checks
+passed, lock, rebuilt and record among them; not applicable: frozen, levels, faults. The hand-off views in
+`views/` equal r12's own (sign-off's rebuilt check passes in both runs); GDS, netlist,
+SDC and SPEF are r12's build outputs. `signoff/pending` is empty.
 
-Commits after 3451dcd change no stage's output in r09: the committed views and the
-record, the documents, the layout picture script, and the ECO stage's antenna rounds,
-which r09 did not reach (its routed database passed the ECO stage unchanged).
+The clock-pin slew at the typical corner, the last open item after r09, is closed by
+leaf buffers in the strip below the south SRAM row, which the clock reaches only through
+the channels between the macros (run record "r10 to r12: the clock-pin slew, and the
+release run"): 65.3 ps against 150 in r12, from 298.67 ps in r09.
+
+What is open or thin, all within the specification's limits: the clock skew (0.460 ns of
+0.6) and the port registers' window (0.250 ns of 0.3) have less margin than in r09; the
+flow's stages time with the kit's libs.ref Liberty, about 0.18 ns more pessimistic at the
+slow corner than the views sign-off reads; the placed design is over the plan's cell
+count. The run record lists these with their figures.
 
 ## Targets
 
-Measured on run r09 (clean checkout of 3451dcd, RTL 1582bd9) by `signoff run` unless a
-script or another run is named. The runs are listed in the run table ("Runs", in `runs/`).
+Measured on run r12 (clean checkout of 35ce5ce, RTL 1582bd9) by `signoff run` unless a
+script or another run is named. The runs are listed in the run table ("Runs", in `runs/`);
+the worst path of each path class is in `runs/r12_worst_paths.rst`.
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.272 ns, setup slack >= 0 | +0.319 ns | r09 | yes |
-| hold, every corner | >= 0 | +0.060 ns fast func, +0.090 ns fast shift | r09 | yes |
-| register-port clock | 20 ns, asynchronous | met within the setup figure above | r09 | yes |
-| scan shift | 40 ns | setup +26.2 ns slow, hold +0.090 ns fast | r09 | yes |
-| setup uncertainty | 0.22 ns core, 0.6 ns port | in the SDC, sdc check passes | r09 | yes |
-| port budgets | 2.6 / 3.3 ns, 10 ns on the port | in the SDC, sdc check passes | r09 | yes |
-| insertion delay | <= 2.7 ns | 2.411 ns slow, 1.113 ns fast | r09 (scripts/check_clock.tcl) | yes |
-| skew | <= 0.6 ns | 0.358 ns slow, 0.216 ns fast | r09 (scripts/check_clock.tcl) | yes |
-| port registers from their mean | <= 0.3 ns | 0.172 ns slow, 0.121 ns fast | r09 (scripts/check_clock.tcl) | yes |
-| clock-pin slew, typical | <= 150 ps | 298.67 ps on 19 of 5,163 pins | r09 | no |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all pass | r09 | yes |
-| starting utilization | 54% | 53.98% (core 1777.92 x 1118.88 um) | r09 (scripts/check_floorplan.tcl) | yes |
-| outline | die 1,997,000 to 2,058,000 um2, aspect 1.5 to 1.7 | 2,050,351 um2, 1.58 | r09 | yes |
-| static IR drop | <= 3% per rail | 0.099% (1.19 mV) at 80.1 mW typical, fed at the assumed 150 um strap crossings | r09 | yes |
-| broadcast fanout | <= 32 leaf pins a copy | 16 | r09 (scripts/check_fanout.tcl) | yes |
-| cycles per symbol | <= 10,500/LANES + 300 = 5,550 | 5,253 (test=workload, the run whose activity the power figure uses) | r09 bench | yes |
-| MAC lanes | 2 to 4 | 2 | r09 bench | yes |
-| write-back latency | <= 22 cycles | 22 | r09 (tb/unit/run_latency.sh) | yes |
-| size | about 31,000 cells (ceiling 62,000) | 45,909 logic cells at synthesis, 70,260 placed with buffers, diodes and taps | r09 | over the plan |
-| routing layers | signals Metal1 to Metal5, supplies up to TopMetal1 | as built; routing check passes | r09 | yes |
-| DRC, LVS | clean | DRC 0 markers, LVS clean | r09 | yes |
-| antenna | clean | clean | r09 | yes |
-| equivalence, RTL check, crossings | pass | pass | r09 | yes |
-| coverage | 90% lines and branches | 99.65% and 99.13% | r09 | yes |
-| mutants | 85% and 70% | 93.3% and 75.0% | r09 | yes |
-| scan chains | 9 chains flush | 9 chains, 5,163 flops, flushed on the final netlist | r09 (scripts/run_scan_shift.sh) | yes |
-| pin order | committed list equals the layout | equal on 4_place.odb and 8_final.odb | r09 (check-pin-order, check-pin-order-final) | yes |
+| core clock, slow corner (1.08 V, 125 C) | 7.272 ns, setup slack >= 0 | +0.308 ns | r12 | yes |
+| hold, every corner | >= 0 | +0.081 ns fast func, +0.081 ns fast shift | r12 | yes |
+| register-port clock | 20 ns, asynchronous | met within the setup figure above | r12 | yes |
+| scan shift | 40 ns | setup +26.2 ns slow, hold +0.081 ns fast | r12 | yes |
+| setup uncertainty | 0.22 ns core, 0.6 ns port | in the SDC, sdc check passes | r12 | yes |
+| port budgets | 2.6 / 3.3 ns, 10 ns on the port | in the SDC, sdc check passes | r12 | yes |
+| insertion delay | <= 2.7 ns | 2.501 ns slow, 1.127 ns fast | r12 (scripts/check_clock.tcl) | yes |
+| skew | <= 0.6 ns | 0.460 ns slow, 0.225 ns fast | r12 (scripts/check_clock.tcl) | yes |
+| port registers from their mean | <= 0.3 ns | 0.250 ns slow, 0.133 ns fast | r12 (scripts/check_clock.tcl) | yes |
+| clock-pin slew, typical | <= 150 ps | 65.3 ps | r12 | yes |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all pass | r12 | yes |
+| starting utilization | 54% | 53.98% (core 1777.92 x 1118.88 um) | r12 (scripts/check_floorplan.tcl) | yes |
+| outline | die 1,997,000 to 2,058,000 um2, aspect 1.5 to 1.7 | 2,050,351 um2, 1.58 | r12 | yes |
+| static IR drop | <= 3% per rail | 0.089% (1.07 mV) at 80.6 mW typical, fed at the assumed 150 um strap crossings | r12 | yes |
+| broadcast fanout | <= 32 leaf pins a copy | 16 | r12 (scripts/check_fanout.tcl) | yes |
+| cycles per symbol | <= 10,500/LANES + 300 = 5,550 | 5,253 (test=workload, the run whose activity the power figure uses) | r12 bench | yes |
+| MAC lanes | 2 to 4 | 2 | r12 bench | yes |
+| write-back latency | <= 22 cycles | 22 | r12 (tb/unit/run_latency.sh) | yes |
+| size | about 31,000 cells (ceiling 62,000) | 45,909 logic cells at synthesis, 70,228 placed with buffers, diodes and taps | r12 | over the plan |
+| routing layers | signals Metal1 to Metal5, supplies up to TopMetal1 | as built; routing check passes | r12 | yes |
+| DRC, LVS | clean | DRC 0 markers, LVS clean | r12 | yes |
+| antenna | clean | clean | r12 | yes |
+| equivalence, RTL check, crossings | pass | pass | r12 | yes |
+| coverage | 90% lines and branches | 99.65% and 99.13% | r12 | yes |
+| mutants | 85% and 70% | 93.3% and 75.0% | r12 | yes |
+| scan chains | 9 chains flush | 9 chains, 5,163 flops, flushed on the final netlist | r12 (scripts/run_scan_shift.sh) | yes |
+| pin order | committed list equals the layout | equal on 4_place.odb and 8_final.odb | r12 (check-pin-order, check-pin-order-final) | yes |
 
 ## RTL freeze
 
@@ -115,7 +120,9 @@ The IHP SG13G2 kit is used as installed in `$PDK_ROOT/ihp-sg13g2`.
 | `make signoff` | every stage to GDS and the hand-off views, then `signoff run signoff/pnce.toml` and the project's own checks (floorplan and scan, pin order on the placed and the final database, X check, write-back latency, clock, fanout, scan shift), each run whatever the others say |
 | `make update-views` | copies the abstract and the timing models of the last run into `views/` |
 | `make layout-picture` | draws the routed layout into `build/pnce/layout.png` |
+| `make worst-paths` | after `make signoff`: the worst setup and hold path of each path class in each mode, on sign-off's extraction, into `build/pnce/reports/worst_paths_*.txt` |
 | `signoff run signoff/pnce.toml --record` | writes the run's figures to `runs/signoff.csv`, after a change that moves them |
+| `signoff run signoff/pnce.toml --release` | the release bars on a finished build: every check, nothing open |
 | `bash tb/unit/run_units.sh` and the other `tb/unit/run_*.sh` | unit benches |
 | `python3 model/test_model.py` | self-tests of the reference model |
 
