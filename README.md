@@ -16,8 +16,9 @@ layer colours, SRAMs in yellow along the north and south edges), drawn by `scrip
 
 ## Status: signed off, release 1.0
 
-Release 1.0 is commit 60c7ebe. Its design and flow files are those of 35ce5ce (the commits
-between add the worst-path report and the documents), from which run r12 was made: `make signoff` in a fresh clone of 35ce5ce with
+Release 1.0 is commit 60c7ebe. Its design, constraints and stage scripts are those of
+35ce5ce, from which run r12 was made (the commits since add the worst-path report and the
+documents): `make signoff` in a fresh clone of 35ce5ce with
 `build/` linked to an empty folder under /var/cache and an empty HOME (RTL frozen at
 1582bd9). Its verdict is SIGNOFF PASS: 30 checks passed; not applicable: lock (the clone
 has no lock folder beside it), frozen, levels, faults. The project's own checks in the
