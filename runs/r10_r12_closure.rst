@@ -25,7 +25,7 @@ typical extraction), which gave the same pins as sign-off in r07 and r09:
   every other load on that leaf net sees its capacitance (the leaves' other loads above
   the row read 130 to 135 ps).
 - Distance alone does not predict the slew: 113 strip registers hang on leaves above the
-  row, and most read under 100 ps; the three worst are on nets whose detour wire is
+  row, and 95 of them read under 100 ps; the three worst are on nets whose detour wire is
   longest and shared with loads above the row.
 
 This also explains r09: the wide rule made the detour wires wider, with more capacitance
@@ -105,7 +105,8 @@ on unchanged.
   linked to r12's build, so that the lock is compared: SIGNOFF PASS, 31 checks passed
   (lock, rebuilt and record among them); not applicable: frozen, levels, faults.
 
-The views in views/ equal r12's (rebuilt passes), and the layout picture and the worst
+The views in views/ were copied from r10e's build (5ff4889) and equal r12's (rebuilt
+passes in r12's runs), and the layout picture and the worst
 paths of each class (r12_worst_paths.rst) come from r12's build.
 
 Libraries: the stages against sign-off
