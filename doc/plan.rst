@@ -51,7 +51,7 @@ Arithmetic
 ----------
 
 Every quantity is two's complement fixed point with 16-bit operands and 40-bit
-accumulators. The helpers below are used throughout.
+accumulators. The functions below are used throughout.
 
 - sat(x) clamps to -32767..32767 (symmetric, so negation never overflows).
 - rnd(x, s) rounds to nearest with ties away from zero for s >= 1, that is

@@ -2,7 +2,10 @@
 set kit_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set tech_lef $kit_dir/lef/sg13g2_tech.lef
 set cell_lef $kit_dir/lef/sg13g2_stdcell.lef
-set cell_lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+# The cells' Liberty is the flow platform's copy, which sign-off reads. The kit's
+# libs.ref copy is a later revision with the same delays but wider pin
+# capacitance ranges, and timed the stages about 0.18 ns slower at the slow corner.
+set cell_lib_dir $kit_dir/lib
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_masters {
   RM_IHPSG13_1P_256x32_c2_bm_bist

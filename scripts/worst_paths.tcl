@@ -30,14 +30,8 @@ read_lef $cell_lef
 foreach lef [sram_lefs] {
   read_lef $lef
 }
-# The Liberty is the flow platform's copy of the kit's views where it has one,
-# as sign-off reads it; the kit's libs.ref copy that the flow stages read times
-# the same paths about 0.18 ns slower at the slow corner (r10e, lane 0's
-# operand registers: +0.126 against sign-off's +0.308 ns).
-set platform_lib_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 foreach lib [corner_libs $corner] {
-  set platform $platform_lib_dir/[file tail $lib]
-  read_liberty [expr {[file exists $platform] ? $platform : $lib}]
+  read_liberty $lib
 }
 read_db $database
 read_spef $spef

@@ -99,7 +99,7 @@ from a report, a review or a failing test, named in its commit.
 | `tests/cases/` | generated vectors (with their generators) and the fault cases of the checks |
 | `constraints/` | SDC by mode (`pnce_func.sdc`, `pnce_shift.sdc`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
-| `scripts/` | the project's own checks and report helpers |
+| `scripts/` | the project's own checks and report scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the open items (`pending`) |
 | `doc/` | specification (`plan.rst`), interface, review table, verification notes, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
