@@ -12,8 +12,9 @@ Views
 from the same final routed database. The abstract and the two timing models are also
 committed in ``views/`` (``make update-views``), and sign-off's rebuilt check holds them
 to the ones each run builds; GDS, netlist and SPEF stay build outputs. The committed views
-come from run r12 (clean checkout of 35ce5ce), whose ``make signoff`` gave SIGNOFF PASS;
-release 1.0 is built from it (README, Status):
+come from run r14 (clean checkout of d222c9f), whose ``make signoff`` gave SIGNOFF PASS;
+release 1.1 is built from it (README, Status). They are characterized with the cell
+Liberty that sign-off reads:
 
 ==================================== ==========================================================
 file                                 view
@@ -39,14 +40,13 @@ Clocks and budgets
 
 core_clk is shared with the FFT and the demapper. The block's insertion delay is held to
 at most 2.7 ns at the slow corner, so that the chip can balance the three blocks, and the
-port registers form a skew group within 0.3 ns of their mean arrival. In run r12 the mean
-arrival of core_clk at the registers, as sign-off reports it, is 2.091 ns at the slow
-corner, 1.344 ns at typical and 0.923 ns at the fast corner (reg_clk 0.500, 0.321 and
-0.217 ns); the port registers' mean is 2.066, 1.331 and 0.915 ns, and the latest register
-2.501 ns at the slow corner and 1.127 ns at the fast one (scripts/check_clock.tcl; make
-signoff runs it at the slow and fast corners, and the typical figure is from the same
-script run by hand on r12's database and typical extraction). The chip's tree should
-reach the FFT and the demapper that much later than this block's clock pin. The port budgets count from that mean arrival:
+port registers form a skew group within 0.3 ns of their mean arrival. In run r14 the
+port registers' mean arrival of core_clk, as sign-off reports it, is 2.031 ns at the slow
+corner, 1.300 ns at typical and 0.892 ns at the fast corner (reg_clk 0.504, 0.323 and
+0.217 ns). The project's clock check (scripts/check_clock.tcl, run by ``make signoff`` at
+the slow and fast corners) gives 2.038 and 0.901 ns for that mean, and the latest
+register at 2.452 ns slow and 1.114 ns fast. The chip's tree should reach the FFT and the
+demapper that much later than this block's clock pin. The port budgets count from that mean arrival:
 
 ================ ========= ============================
 interface        clock     budget outside the block
@@ -79,7 +79,7 @@ Scan and BIST
 -------------
 
 The nine chains are stitched by location after placement. The eight core_clk chains hold
-633 to 636 flops each and the reg_clk chain 89, 5,163 flops in all (run r12). In shift mode
+633 to 636 flops each and the reg_clk chain 89, 5,163 flops in all (run r14). In shift mode
 scan_en and test_mode are high, every clock gate is open, the SRAM enables are held low and
 both resets bypass their synchronizers, so the tester holds core_rst_n and reg_rst_n high
 through the shift. scan_in and scan_out are timed at 10 ns each way in the 40 ns shift
@@ -104,7 +104,7 @@ The supply pins are the TopMetal1 straps, VDD and VSS, running north to south. T
 is left to the chip. We assumed that the chip's TopMetal2 straps cross them on a 150 um
 pitch, starting half a pitch above the core's south edge, and feed the block there in the
 static drop analysis. The block's power and drop figures are at the typical corner with
-the testbench's workload: in run r12, 80.6 mW on test=workload (5,253 cycles per
-symbol) and a static drop of 0.089% (1.07 mV) on the worse rail. Of the 3% that each rail
+the testbench's workload: in run r14, 80.5 mW on test=workload (5,253 cycles per
+symbol) and a static drop of 0.092% (1.11 mV) on the worse rail. Of the 3% that each rail
 may lose from the chip's supply pins to the cells, the block's own grid takes that 0.1%; the
 chip's grid above TopMetal1 has the rest, and its drop adds to the block's.

@@ -185,6 +185,28 @@ that decided something.
      - 0
      - 70,228 placed
      - 940,930
+   * - r13
+     - 16eacb0, clean checkout (sign-off's cell Liberty)
+     - 2
+     - sign-off (routed, ECO passed on unchanged); FAIL on rebuilt only
+     - +0.306
+     - 0
+     - +0.081 func, +0.092 shift
+     - 0
+     - 0
+     - 69,479 placed
+     - 933,295
+   * - r14
+     - d222c9f, clean checkout (release 1.1)
+     - 2
+     - sign-off (routed, ECO passed on unchanged)
+     - +0.306
+     - 0
+     - +0.081 func, +0.092 shift
+     - 0
+     - 0
+     - 69,479 placed
+     - 933,295
 
 Records:
 
@@ -199,5 +221,7 @@ Records:
 - r07_r09_closure.rst: r07 to r09, the closure runs, the hedge run and what is open after r09
 - r10_r12_closure.rst: r10 to r12, the strip leaves that closed the clock-pin slew, and the release run
 - r12_worst_paths.rst: the worst setup and hold path of each path class in r12 (``make worst-paths``)
-- signoff.csv: the figures of r10e, written by ``signoff run --record``; r12 lies within the record check's bounds of them
-- layout.png: the routed layout of r12 (``make layout-picture``)
+- r13_r14_liberty.rst: r13 and r14, the flow on sign-off's cell Liberty, and the release run of 1.1
+- r14_worst_paths.rst: the worst setup and hold path of each path class in r14 (``make worst-paths``)
+- signoff.csv: the figures of r13, written by ``signoff run --record`` on its build with its views committed; r14 lies within the record check's bounds of them (release 1.0 kept r10e's)
+- layout.png: the routed layout of r14 (``make layout-picture``)
