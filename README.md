@@ -16,7 +16,7 @@ layer colours, SRAMs in yellow along the north and south edges), drawn by `scrip
 
 ## Status: signed off, release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. Its design, constraints, stage scripts and views are
+Release 1.1 is commit 6178f87. Its design, constraints, stage scripts and views are
 those of d222c9f, from which run r14 was made (the commits since add the run record and the
 documents): `make signoff` in a fresh clone of d222c9f with `build/` linked to an empty
 folder under /var/cache and an empty HOME (RTL frozen at 1582bd9). Its verdict is
