@@ -195,3 +195,95 @@ Found while building
        ignored. The initialization pass starts two cycles after the release, once the
        selects have dropped
      - test=bist, crossings check of the sign-off
+
+ECO 1 review
+------------
+
+The ECO 1 plan (ECO 1: common phase error readback) went to two reviewers who had no part
+in it, one on the register behaviour and one on the layout work, with the requirements,
+the plan, the release RTL and release 1.1's database. E rows are theirs on function, P rows
+on the layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 34 16
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The plan said that a register reset changes neither value. A register reset that
+       cuts a CPE_RE read after the core has taken it still lets the core carry the read
+       out, so CPE_IM is reloaded with the newer capture and the host never sees the
+       matching CPE_RE
+     - medium
+     - No RTL change. The interface states that such a read may still reload CPE_IM and
+       that the host starts the pair again with a CPE_RE read after a register reset
+     - interface (Requests that meet). The patched bench's resets run tests a register
+       reset between the two reads, not one inside the CPE_RE transfer
+   * - E2
+     - With the bench frozen, the patched RTL fails framing and registers (0x09 and 0x0A
+       no longer read 0), nothing checks the pairing, and the cases carry no J0
+     - high
+     - Bench and model patch in ``eco/``: the model writes J0 per symbol into every case,
+       the register checks expect CPE_RE and CPE_IM, and a directed run covers the pairing
+       cases
+     - patched bench, runs registers, resets, framing, qam, acquire, cases
+   * - E3
+     - After SYMBOLS counts symbol n, a host that reads late gets symbol n+1's J0 without
+       knowing it
+     - low
+     - The interface gives the bound: about 3,900 core cycles at LANES = 2 with the next
+       symbol waiting
+     - interface (Common phase error). The bench's traffic check accepts the read symbol
+       or a later one
+   * - E4
+     - The plan did not tie the read's core cycle to the ports, nor give the return of a
+       CPE_RE read cut by a core reset (0x0000) or the host's order for detecting a broken
+       pair
+     - low
+     - Stated in the interface: the read falls between reg_req and reg_ack, a cut read
+       returns 0x0000 with request_cut, the host clears core_restarted first
+     - patched bench, registers (same-cycle capture found by search), resets
+   * - P1
+     - Scan link and clock leaf were to be chosen from the new flops' places before any
+       placement, which would have hung them on the strip leaves that set the skew
+     - high
+     - New registers are placed in free rows first, then the leaf and the chain link are
+       chosen from those places. The strip leaves take no new register
+     - ECO run e1 (eco_patch report), clock check on the ECO database
+   * - P2
+     - Seven leaves of the register file's clock also drive a dummy load of the tree, so
+       filling them to 8 flops gives 9 loads
+     - medium
+     - Every load but antenna diodes counts toward the 8
+     - ECO run e1 (eco_patch report lists the loads of each leaf), electrical check
+   * - P3
+     - The new flops' scan enable and reset would join nets that already have 8 loads, and
+       the capture enable drives 32 muxes
+     - medium
+     - Side inputs join their buffer tree where a net has room, or through a tap buffer
+       per group of 8, and repair_design runs on the new nets
+     - ECO run e1, electrical check
+   * - P4
+     - Tracing the cones through clock and reset pins would copy the register file's clock
+       gate and the reset bypass mux
+     - medium
+     - Only data pins are traced. Clock, reset and scan pins are joined to the database's
+       existing trees
+     - frozen check (clock_tree), equivalence check
+   * - P5
+     - Release 1.1's own ECO stage reroutes every wide-rule clock net whole (ten trunk nets
+       came out open in r06 without it), which would add 106 nets to nets_rerouted
+     - medium
+     - The ECO makes again only the nets it changed, and the other nets keep their wires.
+       The routing check of the sign-off run shows whether any trunk net opened
+     - routing check and nets_rerouted of the ECO's sign-off run
+   * - P6
+     - Timing repair could resize or move a start cell, which the frozen placement forbids
+     - low
+     - Start cells, unchanged nets and the clock tree are held (dont_touch) through repair,
+       and start cells are locked through legalization
+     - frozen check (placement), goals cells_moved and cells_resized

@@ -98,11 +98,18 @@ addr   name          access   bits
 0x07   SYMBOLS       R, W     symbols written to the output buffer, wrapping; a write
                               clears it
 0x08   CONFIG        R        [3:0] LANES, [8:4] write-back latency
+0x09   CPE_RE        R        [15:0] real part of J0 (Q2.14) of the last completed S2. A
+                              read also takes that J0's imaginary part for CPE_IM
+0x0A   CPE_IM        R        [15:0] imaginary part of the J0 whose real part the last
+                              CPE_RE read returned
 others               R, W     read 0, writes ignored, acknowledged
 ====== ============= ======== ==========================================================
 
 Reset values are run = 0, SETTINGS = ACTIVE = 0x0002 (16-QAM, f = 0, train = 0),
-TONE_INDEX = 0, every counter and status bit 0. Unused bits read 0.
+TONE_INDEX = 0, every counter and status bit 0, CPE_RE = 0x4000 and CPE_IM = 0x0000
+(J0 = 1). Unused bits read 0. Writes to the read-only registers are acknowledged and
+ignored. CPE_RE and CPE_IM come with release 1.2 (ECO 1). In release 1.1 both addresses
+read 0.
 
 Settings
 ~~~~~~~~
@@ -146,6 +153,28 @@ the clearing write sets the bit again.
 - solve_fallback is set when a solve found a pivot below its threshold or abs(J0) below 1/8
   and returned J = (0, 1, 0).
 
+Common phase error
+~~~~~~~~~~~~~~~~~~
+
+In the core cycle in which the solver finishes the second solve (S2) of a symbol, the core
+captures J0 as the solver gives it: the solved value, or (16384, 0) after a fallback solve
+or with train = 1. S1 results are never captured. A CPE_RE read returns the real part of
+the latest capture and, in the same core cycle, copies that capture's imaginary part into
+the value that CPE_IM returns. A pair read as CPE_RE and then CPE_IM therefore always comes
+from one capture, whatever captures fall between the two reads. CPE_IM returns the same
+value until the next CPE_RE read, and 0x0000 if there has been none since the core reset.
+
+The core carries out a read two or three core_clk edges after the request reaches it,
+somewhere between reg_req and reg_ack, so a capture in that window may or may not be seen
+by the read. A capture in the very cycle of the CPE_RE read is not seen by it, and the next
+CPE_RE read returns it.
+
+After SYMBOLS has counted symbol n, the pair holds symbol n's J0 until the next symbol's S2
+completes. With the next symbol already waiting that is about 3,900 core cycles (28 us) at
+LANES = 2, the time of its P1, S1, P2, P3 and S2. A host that must know the symbol reads
+CPE_RE within that time. To detect a pair broken by a core reset, the host clears
+STATUS.core_restarted before the CPE_RE read and reads STATUS after the CPE_IM read.
+
 Requests that meet
 ------------------
 
@@ -170,6 +199,17 @@ core reset mid-traffic                            output stops at once, the inta
                                                   beats, the initialization pass runs, then
                                                   the core starts again from its reset state
 both resets together                              both sides start from reset
+capture and CPE_RE read in one core cycle         the read returns the earlier capture, and
+                                                  CPE_IM its imaginary part
+capture between the CPE_RE and CPE_IM reads       the pair comes from the earlier capture
+CPE_IM read with no CPE_RE read since reset       0x0000
+core reset between the CPE_RE and CPE_IM reads    CPE_IM returns 0x0000 and CPE_RE 0x4000,
+                                                  core_restarted is set
+core reset during a CPE_RE read                   ended with reg_ack (rdata 0x0000),
+                                                  request_cut set
+register reset during a CPE_RE read               the core may still carry the read out and
+                                                  reload CPE_IM, so the host starts the pair
+                                                  again with a CPE_RE read
 ================================================= ==============================================
 
 Resets

@@ -213,8 +213,14 @@ scale). The sequencer gives each tone ceil(slots/LANES) cycles.
 
 The size is set by LANES, planned at 3 and accepted from 2 to 4. The first synthesis at
 three lanes gave about 56,000 logic cells, and a lane alone is about 7,800 to 14,500
-depending on the ABC script, so we build two lanes, the allowed value nearest the planned
-31,000 cells (run record "r01: first synthesis and the choice of LANES"). At LANES = 2 a tone takes 5 cycles in P1,
+depending on the ABC script, so we build two lanes, the allowed value nearest the first
+estimate of 31,000 cells (run record "r01: first synthesis and the choice of LANES").
+That estimate counted the reciprocal and the solver well under what they take once
+pipelined for the slow corner (design review S4). Mapped for the slow corner with the
+flow's ABC script, a lane with its four 16x16 multipliers takes about 14,500 cells, and
+the block synthesizes to 45,859 logic cells without ABC's buffers and ties (run r14). The planned
+size is therefore about 46,000 logic cells. Buffers, clock tree, diodes and taps bring the
+placed design to 69,479 cells (run r14). At LANES = 2 a tone takes 5 cycles in P1,
 P2 and P4 and 4 in P3, or 4,864 cycles for the four passes. With both solves (122 cycles
 each) and the pass turnarounds a symbol takes 5,253 cycles in the testbench's workload run,
 against the limit of 10,500/LANES + 300 = 5,550.
@@ -324,9 +330,10 @@ Floorplan
 The outline is a rectangle of about 1.6:1, long side east-west. Its size follows from 54%
 starting utilization, counted as the standard-cell area entering the floorplan plus the
 macro area over the core area. The six macros are 118.78 um high and total 2,860 um of
-length, or 0.340 mm2. At the planned 31,000 cells of about 19 um2 (0.59 mm2) the core is
-about 1,660 x 1,040 um. The floorplan script computes the size from the synthesized
-netlist.
+length, or 0.340 mm2. The first estimate of 31,000 cells of about 19 um2 (0.59 mm2) gave
+a core of about 1,660 x 1,040 um. The floorplan script computes the size from the
+synthesized netlist instead, which gave the core of 1,777.92 x 1,118.88 um that the outline
+fixes.
 
 ::
 

@@ -215,6 +215,50 @@ by reading the RTL.
 
 No survivor is a known fault without a test.
 
+ECO 1 bench
+-----------
+
+Release 1.2 is verified with a patched copy of the bench and model (``eco/bench.patch``
+and ``eco/cases.patch``, applied by ``make eco1-source`` into ``build/eco1/src``), written
+from the ECO plan and the interface specification by someone other than the author of the
+RTL change. The release bench above stays frozen and still passes on release 1.1.
+
+- The model writes J0 of each symbol's S2 into every ``NAME.cfg.hex``, after the fallback
+  flags, and its self-tests compare J0 too. A new 16-symbol case, ``cpe``, feeds the
+  directed checks.
+- registers reads the reset values (CPE_IM 0x0000, CPE_RE 0x4000, CPE_IM 0x0000), writes
+  both registers without effect, and sweeps the map with 0x09 and 0x0A against the model.
+  On ``cpe``, one symbol at a time, it reads CPE_IM with no CPE_RE read since reset, puts a
+  capture between the CPE_RE and the CPE_IM read, and checks training (symbol 2) and an
+  all-zero fallback symbol (symbol 4), each right after a solved symbol.
+- registers also finds the capture in the same core cycle as a CPE_RE read. The read is
+  raised at one phase of both clocks, which repeats every 18.18 us, and the tones are moved
+  one core cycle at a time. A binary search finds the first offset at which the read no
+  longer sees the new capture (66 cycles, 8 symbols). There the read must return the old
+  real part, CPE_IM the old imaginary part, and the next CPE_RE read the new capture.
+- resets reads CPE_IM, CPE_RE and CPE_IM after every reset, and puts a core reset and a
+  register reset between the two reads.
+- framing reads the whole map after a case, and every run that finishes a case compares
+  the pair with the last symbol's J0. qam, acquire and cases read the pair after each
+  symbol while the stream runs and accept that symbol's J0 or a later one's.
+
+Each new check was seen to fail on a wrong copy of the RTL: CPE_IM's copy loaded from the
+solver's J0 directly (registers, "CPE_RE read 127 cycles before the first beat of symbol 6
+saw the earlier capture, but CPE_IM reads 0x0e1f, not 0x18af"), the copy without reset
+(registers and resets), the new imaginary part taken in the cycle of the read (registers,
+at the 66-cycle trial only) and CPE_IM read from the capture register (registers).
+
+Weak points of these checks:
+
+- (16384, 0) is also the reset value, so the training and fallback checks rely on the
+  solved symbol just before them.
+- The same-cycle search needs the two clock periods to repeat their phase often. At other
+  periods it prints a note and is skipped. Sign-off runs the bench at 7.272 and 20 ns,
+  where it runs.
+- The traffic check accepts any later symbol, and on these seeds it did not catch the
+  first wrong copy above. Only the directed test did.
+- A register reset inside a CPE_RE transfer (design review E1) is not tested.
+
 Open points
 -----------
 

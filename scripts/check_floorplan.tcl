@@ -1,6 +1,33 @@
 source flow/settings.tcl
 source flow/scan.tcl
 
+# On a routed database the chains also pass through the hold repair's delay
+# cells, so the loads of a net are seen through those as well as buffers.
+proc net_loads {net} {
+  set loads {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master]} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend pending $out
+        }
+      } else {
+        lappend loads $iterm
+      }
+    }
+    foreach bterm [$current getBTerms] {
+      lappend loads $bterm
+    }
+  }
+  return $loads
+}
+
 set failures 0
 proc fail {message} {
   puts "FAIL $message"
