@@ -183,6 +183,13 @@ proc spread_cone {pending} {
       }
     }
     lappend edges [list $inst $other]
+    # The cell that drives a register's D is pulled hard towards the register,
+    # so that the long wire, if any, lies ahead of the cone and not behind it.
+    if {$pin eq "D" && [llength $other] == 1 && [is_sequential $inst]} {
+      for {set copy 0} {$copy < 7} {incr copy} {
+        lappend edges [list $inst $other]
+      }
+    }
   }
   set neighbours {}
   foreach edge $edges {
@@ -349,9 +356,12 @@ proc buffer_tree {net} {
     foreach iterm [$current getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match eco1_* [$inst getName]]} {
+      # New buffers and the buffers ahead of the scan outputs are no part of a
+      # source's tree, and a port's net is never taken.
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && ![string match eco1_* [$inst getName]]
+          && ![string match scan_out* [$inst getName]]} {
         set out [[$inst findITerm X] getNet]
-        if {$out ne "NULL" && [$out getSigType] ne "CLOCK"} {
+        if {$out ne "NULL" && [$out getSigType] ne "CLOCK" && ![llength [$out getBTerms]]} {
           lappend nets $out
           lappend todo $out
         }
@@ -448,6 +458,69 @@ proc isolate_start_pin {iterm} {
   [$buffer findITerm X] connect $pin_net
   $iterm connect $pin_net
   dict set ::position $buffer [inst_xy [$iterm getInst]]
+}
+
+# REROUTE
+# Inside an incremental global route, a net that is made again with its pins,
+# rule and type is taken as new and routed from scratch. The other nets keep
+# their wires.
+proc remake_nets {names} {
+  set remade 0
+  foreach name $names {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} continue
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+      $net setNonDefaultRule $rule
+    }
+    foreach iterm $iterms {
+      $iterm connect $net
+    }
+    foreach bterm $bterms {
+      $bterm connect $net
+    }
+    incr remade
+  }
+  return $remade
+}
+
+# A wide-rule clock net is torn up by the router when it loads the net's wires
+# from the database, and left open (DRT-0206, six trunk nets in the first
+# trial; r06 saw the same). Made again, it got new guides and a longer route
+# (insertion 3.26 ns in the second trial). So only its wires are taken off, and
+# the router routes it again from the release's own guides.
+proc clear_wide_rule_wires {} {
+  set cleared 0
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  return $cleared
+}
+
+proc route_changes {route_args} {
+  detailed_route {*}$route_args
+  for {set round 1} {$round <= 5} {incr round} {
+    if {![check_antennas -report_file $::report_dir/eco_antennas.txt]} break
+    if {[catch {repair_antennas sg13g2_antennanp -ratio_margin 20 -diode_only} message]} {
+      utl::warn ECO 3 "antenna repair stopped: $message"
+      break
+    }
+    detailed_route {*}$route_args
+  }
+  report_line "antenna check: [check_antennas -report_file $::report_dir/eco_antennas.txt] violations"
+  filler_placement {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
+  global_connect
+  check_placement -verbose
+  report_line "router violations [detailed_route_num_drvs]"
 }
 
 # SCAN
@@ -556,8 +629,26 @@ proc build_free_sites {} {
       set ::row_base $y
     }
   }
+  # Only the band between the macro rows is used. Below the south row a cell
+  # reaches the logic only around the macros: in the first trial a register
+  # placed there drove 0.42 pF.
+  set core [$::block getCoreArea]
+  set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+  set band_low [$core yMin]
+  set band_high [$core yMax]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set halo [expr {round($::macro_halo_pins * $::dbu)}]
+    if {[$box yMax] < $middle} {
+      set band_low [expr {max($band_low, [$box yMax] + $halo)}]
+    } else {
+      set band_high [expr {min($band_high, [$box yMin] - $halo)}]
+    }
+  }
   foreach row $rows {
     lassign [$row getOrigin] x y
+    if {$y < $band_low || $y + $::row_height > $band_high} continue
     set site [[$row getSite] getWidth]
     dict lappend ::row_segments [row_index $y] [list $x [expr {$x + $site * [$row getSiteCount]}] $site [$row getOrient]]
   }

@@ -70,9 +70,18 @@ $(ECO)/eco_3_shift.odb: $(ECO)/inputs/eco1_shift.sha
 # ROUTING
 STAMP_eco1_route := $(ECO)/eco_3_shift.odb eco/route.tcl eco/common.tcl $(SETTINGS)
 $(ECO)/inputs/eco1_route.sha: $(ECO)/eco_3_shift.odb
-$(ECO)/7_eco.odb: $(ECO)/inputs/eco1_route.sha
+$(ECO)/eco_5_route.odb: $(ECO)/inputs/eco1_route.sha
 	$(ECO_STAGE) eco1_route $(ECO_OPENROAD) eco/route.tcl
 	@cat $(ECO)/reports/eco_route.txt
+
+# LAST VIOLATIONS
+# A repair on the routed database with its own extraction, passed on unchanged
+# when nothing fails.
+STAMP_eco1_fix := $(ECO)/eco_5_route.odb eco/fix.tcl eco/common.tcl flow/extract.tcl $(BACKEND_SETTINGS)
+$(ECO)/inputs/eco1_fix.sha: $(ECO)/eco_5_route.odb
+$(ECO)/7_eco.odb: $(ECO)/inputs/eco1_fix.sha
+	$(ECO_STAGE) eco1_fix $(ECO_OPENROAD) eco/fix.tcl
+	@cat $(ECO)/reports/eco_fix.txt
 
 # FINAL VIEWS
 # The release's finishing script, on the ECO's build folder.

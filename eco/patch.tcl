@@ -274,8 +274,14 @@ read_constraints constraints/pnce_func.sdc
 estimate_parasitics -placement
 hold_start_cells
 summary "functional mode, placed"
-repair_design
-repair_timing -setup -setup_margin 0.05
+
+# As in the release's repairing stages, new nets are held to 0.75 ns edges
+# rather than Liberty's 2.5 ns. In the first trial the last cell of a capture
+# cone drove 300 um at 3.7 ns, which placement estimates timed 0.6 ns better
+# than the routed extraction. What is left after routing is repaired there.
+set_max_transition 0.75 [current_design]
+repair_design -slew_margin 10 -cap_margin 20
+repair_timing -setup -setup_margin 0.2
 repair_timing -hold -hold_margin 0.05
 legalize_new
 summary "functional mode, repaired"
