@@ -67,7 +67,7 @@ check-floorplan: $(OUT)/2_floorplan.odb $(PLACED_DB)
 	  $(OPENROAD) scripts/check_floorplan.tcl | grep -E '^(ok|FAIL|FLOORPLAN)'; exit $${PIPESTATUS[0]}
 
 # Every damaged copy of the placed database must fail the check with its own message.
-FAULTS := rotated_macro moved_pin cut_chain plain_flop topmetal2
+FAULTS := rotated_macro moved_pin cut_chain plain_flop topmetal2 signal_topmetal2
 check-floorplan-faults: $(OUT)/2_floorplan.odb $(PLACED_DB)
 	@mkdir -p $(TEST_DIR)/faults
 	for fault in $(FAULTS); do \

@@ -388,14 +388,16 @@ foreach net [$block getNets] {
   }
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    set layer [[$shape getTechLayer] getName]
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [[$decoder getLayer] getName]
     if {$layer ni $signal_layers} {
       incr high
       if {$high <= 5} {
         fail "net [$net getName] is routed on $layer"
       }
+      break
     }
   }
 }

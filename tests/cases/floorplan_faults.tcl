@@ -5,6 +5,7 @@
 # cut_chain: breaks after
 # plain_flop: is a plain flop
 # topmetal2: has a shape on TopMetal2
+# signal_topmetal2: is routed on TopMetal2
 source flow/settings.tcl
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -67,6 +68,20 @@ switch $::env(FAULT) {
     set core [$block getCoreArea]
     odb::dbSBox_create $swire [[[ord::get_db] getTech] findLayer TopMetal2] [$core xMin] [$core yMin] \
       [expr {[$core xMin] + 10 * $dbu}] [expr {[$core yMin] + 10 * $dbu}] STRIPE
+  }
+  signal_topmetal2 {
+    set net [$block findNet scan_en]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    set core [$block getCoreArea]
+    $encoder newPath [[[ord::get_db] getTech] findLayer TopMetal2] ROUTED
+    $encoder addPoint [$core xMin] [$core yMin]
+    $encoder addPoint [expr {[$core xMin] + 10 * $dbu}] [$core yMin]
+    $encoder end
   }
   default {
     error "unknown fault $::env(FAULT)"
