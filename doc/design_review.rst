@@ -287,3 +287,20 @@ on the layout.
      - Start cells, unchanged nets and the clock tree are held (dont_touch) through repair,
        and start cells are locked through legalization
      - frozen check (placement), goals cells_moved and cells_resized
+   * - B1
+     - Found while building: decoding S2 done inside the sequencer moved synthesis's choice
+       of which broadcast copy stands for the sequencer's own pass register, so every clock
+       gate enable of the new netlist read another copy, and the equivalence check could
+       not pair 3,045 registers with the release's database
+     - high
+     - The sequencer stays unchanged and the top level decodes S2 from the last pass copy.
+       Ten remaining name swaps of equal registers are renamed in the database
+     - equivalence check of the ECO's sign-off run
+   * - B2
+     - Found while building: the register file's strip has no free run of sites for a
+       16.8 um scan flop, so the new registers sit up to about 500 um from their leaves
+     - low
+     - No start cell may move. The registers take the nearest free sites in the band
+       between the macro rows, and the clock check and sign-off's clocks check hold the
+       result
+     - clock check on the ECO database, sign-off clocks and slack

@@ -48,19 +48,23 @@ RTL change
 
 The change is small and stays inside the register file and the top level.
 
-- The sequencer gets an output ``s2_done``, high in the cycle of ``solve_done`` while the
-  pass is S2.
-- The top level connects the solver's ``j0_re`` and ``j0_im`` and ``s2_done`` to the
-  register file.
+- The top level connects the solver's ``j0_re`` and ``j0_im`` to the register file, and
+  forms ``s2_done``, high in the cycle of ``solve_done`` while the last copy of the pass
+  register (``pass_copy[COPIES-1]``) reads S2.
 - The register file holds the capture (``cpe_re``, ``cpe_im``, 32 flops, loaded on
   ``s2_done``) and the value for CPE_IM (``cpe_im_read``, 16 flops, loaded on a CPE_RE
   read), and its read multiplexer gets two more addresses.
+
+The sequencer is left as it is. Synthesis merges its own pass register into one of the
+equal broadcast copies, and a first version of the patch that decoded ``s2_done`` inside
+the sequencer moved that choice to another copy. Every clock gate enable then read another
+copy than in release 1.1, and the equivalence check could not pair 3,045 registers.
 
 The 48 new flops are clocked, like the rest of the register file's core side, from the
 register file's clock gate, whose enable is low only during the initialization pass. No S2
 runs then, and register requests wait until the pass has ended, so the gate is open for
 every load of the new flops. The capture paths start at the solver's result registers and
-the sequencer's pass register, and the read path at the new flops. Each is a single-cycle
+the last pass copy, and the read path at the new flops. Each is a single-cycle
 path of core_clk with no exception. The read data leaves the core domain as before, through
 ``core_rdata`` and the handshake's held read data, which the qualified crossing already
 covers.
@@ -79,8 +83,9 @@ The scripts are in ``eco/`` and ``eco/eco1.mk`` drives them.
    buffers. Clock, reset and scan pins are not traced. A new flop's reset joins the reset
    tree of an existing register that the new netlist drives from the same source, so that
    no second reset bypass or clock gate is copied. Synthesis keeps one of a set of equal
-   registers and may keep another name after an RTL change (three such swaps here). These
-   are not patched, and the equivalence check pairs them by function.
+   registers and may keep another name after an RTL change (ten such swaps here). The
+   database's register of each set takes the new netlist's name, so that every register
+   name matches.
 3. Patch. The cone cells are copied with new names (``eco1_cell_N``) and joined to the
    database's nets of the same registers and ports. A source more than 150 um away, or one
    whose net would pass the fanout of 8, is reached through a new buffer beside the nearest

@@ -384,8 +384,17 @@ proc nearest_tree_net {source x y room} {
       set ::nearest_distance $distance
     }
   }
+  # A tree already at the limit everywhere (a broadcast copy, say) is tapped at
+  # its nearest net, and the tap buffer takes over one of that net's loads.
   if {$best eq ""} {
-    error "no net of the tree of [$source getName] has room for $room more loads"
+    foreach net [buffer_tree $source] {
+      lassign [net_xy $net] nx ny
+      set distance [expr {abs($nx - $x) + abs($ny - $y)}]
+      if {$best eq "" || $distance < $::nearest_distance} {
+        set best $net
+        set ::nearest_distance $distance
+      }
+    }
   }
   return $best
 }
@@ -398,6 +407,31 @@ proc tap_buffer {net loads} {
   dict set ::position $tap [net_xy $net]
   foreach iterm $loads {
     $iterm connect $target
+  }
+  if {[load_count $net] > $::fanout_limit} {
+    set xs {}
+    set ys {}
+    foreach iterm $loads {
+      lassign [inst_xy [$iterm getInst]] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set cx [mean $xs]
+    set cy [mean $ys]
+    set moved ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || $inst eq $tap || [[$inst getMaster] getName] eq "sg13g2_antennanp"} continue
+      lassign [inst_xy $inst] x y
+      set distance [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$moved eq "" || $distance < $moved_distance} {
+        set moved $iterm
+        set moved_distance $distance
+      }
+    }
+    $moved disconnect
+    $moved connect $target
+    report_line "tap [$tap getName] on [$net getName] takes over [[$moved getInst] getName]/[[$moved getMTerm] getName]"
   }
 }
 

@@ -73,6 +73,49 @@ def main():
             swapped.append(name)
     added = [name for name in changed if name not in old_registers]
 
+    # Each swapped name is paired with the release's register of the same set,
+    # the one whose input support matches best once the swapped names are
+    # set aside, so that the database can take the new netlist's name.
+    new_registers = {name for name, cell in cells.items() if is_register(cell["type"])}
+    dropped = sorted(old_registers - new_registers)
+    swapped_set = set(swapped) | set(dropped)
+
+    def support(netlist, name):
+        netlist_cells = netlist["cells"]
+        drivers = {}
+        for cell_name, cell in netlist_cells.items():
+            for pin, bits in cell["connections"].items():
+                if cell["port_directions"].get(pin) == "output":
+                    for bit in bits:
+                        if isinstance(bit, int):
+                            drivers[bit] = cell_name
+        seen = set()
+        found = set()
+        todo = [netlist_cells[name]["connections"]["D"][0]]
+        while todo:
+            bit = todo.pop()
+            if bit in seen or not isinstance(bit, int) or bit not in drivers:
+                continue
+            seen.add(bit)
+            driver = drivers[bit]
+            driver_type = netlist_cells[driver]["type"]
+            if is_boundary(driver_type):
+                found.add("swapped" if driver in swapped_set else driver)
+                continue
+            for pin, bits in netlist_cells[driver]["connections"].items():
+                if netlist_cells[driver]["port_directions"][pin] == "input":
+                    todo.extend(bits)
+        return found
+
+    renames = []
+    free = list(dropped)
+    for name in swapped:
+        target = support(new, name)
+        best = min(free, key=lambda old_name: (old_name.split(".")[0] != name.split(".")[0],
+                                               len(support(old, old_name) ^ target)))
+        renames.append((best, name))
+        free.remove(best)
+
     # CONES
     # Buffers of the netlist are passed through, so that the copy holds only logic.
     def source_of(bit):
@@ -154,9 +197,10 @@ def main():
                   f"({len(added)} new), {len(order)} logic cells.\n")
         out.write("set eco_registers {\n" + "\n".join(registers) + "\n}\n")
         out.write("set eco_cells {\n" + "\n".join(order) + "\n}\n")
+        out.write("set eco_renames {\n" + "\n".join(f"  {tcl_word(a)} {tcl_word(b)}" for a, b in renames) + "\n}\n")
     print(f"{len(changed)} changed registers ({len(added)} new), {len(order)} logic cells in their cones")
-    for name in swapped:
-        print(f"name swap of equal registers, not patched: {name}")
+    for old_name, name in renames:
+        print(f"name swap of equal registers: {old_name} takes the name {name}")
 
 
 if __name__ == "__main__":

@@ -8,6 +8,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_file $report_dir/eco_patch.txt
 file delete $report_file
+
+# NAME SWAPS
+# Where synthesis kept another register of a set of equal ones, the database's
+# register takes the new netlist's name, so that every register name matches.
+foreach {old_name new_name} $eco_renames {
+  set inst [$block findInst [db_name $old_name]]
+  if {$inst eq "NULL" || [$block findInst [db_name $new_name]] ne "NULL"} {
+    error "cannot rename $old_name to $new_name"
+  }
+  $inst rename [db_name $new_name]
+  report_line "renamed $old_name to $new_name"
+}
 snapshot_start
 keep_release $build_dir/eco_release
 

@@ -21,15 +21,7 @@ diff -ru a/rtl/pnce.sv b/rtl/pnce.sv
      .frame_error    (frame_error),
      .symbol_done    (symbol_done),
      .busy           (busy)
-@@ -286,6 +292,7 @@
-     .out_push      (out_push),
-     .solve_start   (solve_start),
-     .solve_done    (solve_done),
-+    .s2_done       (s2_done),
-     .j1_re         (j1_re),
-     .j1_im         (j1_im),
-     .jm_re         (jm_re),
-@@ -514,8 +521,8 @@
+@@ -514,8 +520,8 @@
      .done       (solve_done),
      .j1_re      (j1_re),
      .j1_im      (j1_im),
@@ -40,6 +32,16 @@ diff -ru a/rtl/pnce.sv b/rtl/pnce.sv
      .jm_re      (jm_re),
      .jm_im      (jm_im),
      .c0_re      (c0_re),
+@@ -524,6 +530,9 @@
+     .fallback   (solve_fallback)
+   );
+ 
++  // J0 of the second solve is valid in the cycle of solve_done during S2.
++  assign s2_done = solve_done && (pass_copy[COPIES-1] == PASS_S2);
++
+   // BIST BOUNDARY
+   // These registers keep no reset, so that a march can run while core_rst_n holds the
+   // rest of the core domain. An access waits two cycles behind the port stage, as long as
 diff -ru a/rtl/pnce_pkg.sv b/rtl/pnce_pkg.sv
 --- a/rtl/pnce_pkg.sv
 +++ b/rtl/pnce_pkg.sv
@@ -120,29 +122,3 @@ diff -ru a/rtl/pnce_regs.sv b/rtl/pnce_regs.sv
        default: read_value = '0;
      endcase
    end
-diff -ru a/rtl/pnce_sequencer.sv b/rtl/pnce_sequencer.sv
---- a/rtl/pnce_sequencer.sv
-+++ b/rtl/pnce_sequencer.sv
-@@ -31,6 +31,7 @@
-   // solver
-   output logic                   solve_start,
-   input  logic                   solve_done,
-+  output logic                   s2_done,
-   input  logic signed [15:0]     j1_re,
-   input  logic signed [15:0]     j1_im,
-   input  logic signed [15:0]     jm_re,
-@@ -304,10 +305,14 @@
- 
-   assign in_reset = !core_ready && !init_active;
-   assign acc_enable = phase_pass;
-+
-   assign solver_enable = (((pass == PASS_S1) || (pass == PASS_S2)) && !hold_copy_q[LANES]) || in_reset;
-   assign recip_enable = ((channel_pass || (pass == PASS_S1) || (pass == PASS_S2)) && !hold_copy_q[LANES]) || in_reset;
-   assign initializing = init_active;
- 
-+  // S2 RESULT
-+  assign s2_done = (pass == PASS_S2) && solve_done;
-+
-   // PILOT ENTRIES
-   assign entry_accept = entry_we && (pass == PASS_IDLE) && !run;
- 

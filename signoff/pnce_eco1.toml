@@ -93,6 +93,7 @@ start = "build/pnce/8_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_regs.cpe_*",
+  "clkbuf_5_2_0_u_regs_gate.u_gate_driver_net",
   "_183164_", "_183168_", "_183170_", "_183172_", "_183176_", "_183177_", "_183179_",
   "_183183_", "_183185_", "_183186_", "_183187_", "_183190_", "_183193_", "_183195_",
   "_183198_", "_183199_", "_183201_", "_183203_", "_183205_", "_183207_", "_183209_",
@@ -104,7 +105,7 @@ except = [
   "_183271_", "_183273_", "_183274_", "place15277", "place16177", "place16612", "place16725",
   "place16726", "place16727", "place17103",
 ]
-reason = "ECO 1 adds the 48 common phase error registers as sinks of the register file's clock leaves and removes the 66 cells of the old read multiplexer cone"
+reason = "ECO 1 adds the 48 common phase error registers as sinks of the register file's clock leaves, removes the 66 cells of the old read multiplexer cone, and gives sinks to clkbuf_5_2_0, a leaf buffer of the register file's gated tree that drove no register in release 1.1"
 
 # Bounds set from the patch before the first routed run: 48 registers, 240 cone
 # cells, about 50 tap, pin and chain buffers and up to 262 repair buffers and
