@@ -94,6 +94,26 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
   "u_regs.cpe_*",
   "clkbuf_5_2_0_u_regs_gate.u_gate_driver_net",
+  "u_array.lanes[0].u_lane.operand_shift_low[6]$_SDFF_PN0_",
+  "u_array.lanes[0].u_lane.operand_shift_low[5]$_SDFF_PN0_",
+  "u_array.pre_im[33]$_DFFE_PP_",
+  "u_array.pre_im[34]$_DFFE_PP_",
+  "u_array.pre_re[33]$_DFFE_PP_",
+  "u_array.pre_re[34]$_DFFE_PP_",
+  "u_array.x_line[0][8]$_DFFE_PP_",
+  "u_array.x_line[0][24]$_DFFE_PP_",
+  "u_array.x_line[1][24]$_DFFE_PP_",
+  "u_array.x_line[1][8]$_DFFE_PP_",
+  "u_recip.stage_tag[10]$_DFF_P_",
+  "u_recip.stage_tag[11]$_DFF_P_",
+  "u_recip.stage_tag[14]$_DFF_P_",
+  "u_recip.stage_tag[15]$_DFF_P_",
+  "u_recip.stage_tag[19]$_DFF_P_",
+  "u_recip.stage_tag[18]$_DFF_P_",
+  "u_recip.stage_tag[23]$_DFF_P_",
+  "u_recip.stage_tag[22]$_DFF_P_",
+  "u_recip.stage_tag[3]$_SDFF_PP0_",
+  "u_recip.stage_tag[2]$_SDFF_PP0_",
   "_183164_", "_183168_", "_183170_", "_183172_", "_183176_", "_183177_", "_183179_",
   "_183183_", "_183185_", "_183186_", "_183187_", "_183190_", "_183193_", "_183195_",
   "_183198_", "_183199_", "_183201_", "_183203_", "_183205_", "_183207_", "_183209_",
@@ -105,7 +125,7 @@ except = [
   "_183271_", "_183273_", "_183274_", "place15277", "place16177", "place16612", "place16725",
   "place16726", "place16727", "place17103",
 ]
-reason = "ECO 1 adds the 48 common phase error registers as sinks of the register file's clock leaves, removes the 66 cells of the old read multiplexer cone, and gives sinks to clkbuf_5_2_0, a leaf buffer of the register file's gated tree that drove no register in release 1.1"
+reason = "ECO 1 adds the 48 common phase error registers as sinks of the register file's clock leaves, removes the 66 cells of the old read multiplexer cone, gives sinks to clkbuf_5_2_0, a leaf buffer of the register file's gated tree that drove no register in release 1.1, and renames ten registers, each the one of a set of equal registers that synthesis kept, to the name that the resynthesized netlist keeps"
 
 # Bounds set from the patch before the first routed run: 48 registers, 240 cone
 # cells, about 50 tap, pin and chain buffers and up to 262 repair buffers and
