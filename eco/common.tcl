@@ -386,6 +386,9 @@ proc nearest_tree_net {source x y room} {
   }
   # A tree already at the limit everywhere (a broadcast copy, say) is tapped at
   # its nearest net, and the tap buffer takes over one of that net's loads.
+  if {$best eq "" && $room > 1} {
+    error "no net of the tree of [$source getName] has room for $room more loads"
+  }
   if {$best eq ""} {
     foreach net [buffer_tree $source] {
       lassign [net_xy $net] nx ny
