@@ -5,16 +5,23 @@ These notes are for the chip team that places two copies of ``pnce`` (one per
 polarization) between the FFT and the demapper. The ports and registers are in the
 interface specification (Cascais-PNCE interface).
 
+Release 1.2 adds two read-only registers, CPE_RE at 0x09 and CPE_IM at 0x0A, which return
+the common phase error J0 of the last symbol whose second solve has completed. The host
+reads CPE_RE first and then CPE_IM, and the pair comes from one symbol (Cascais-PNCE
+interface, Common phase error). The ports, pins and abstract are those of release 1.1.
+
 Views
 -----
 
-``make signoff`` rebuilds every view from the committed files into ``build/pnce/``, all
-from the same final routed database. The abstract and the two timing models are also
-committed in ``views/`` (``make update-views``), and sign-off's rebuilt check holds them
-to the ones each run builds; GDS, netlist and SPEF stay build outputs. The committed views
-come from run r14 (clean checkout of d222c9f), whose ``make signoff`` gave SIGNOFF PASS;
-release 1.1 is built from it (README, Status). They are characterized with the cell
-Liberty that sign-off reads:
+``make signoff`` rebuilds every view from the committed files, release 1.1's into
+``build/pnce/`` and release 1.2's, which adds the common phase error readback by ECO 1,
+into ``build/eco1/``, each from its own final routed database. Chip integration takes
+release 1.2. The abstract and the two timing models of each release are also committed,
+release 1.1's in ``views/`` (``make update-views``) and release 1.2's in ``views/eco1/``
+(``make update-eco1-views``), and sign-off's rebuilt check holds each set to the one its
+run builds. GDS, netlist and SPEF stay build outputs. Release 1.2's views come from run
+r15 and are characterized with the cell Liberty that sign-off reads. Its abstract equals
+release 1.1's, since the ECO moved no pin and no obstruction:
 
 ==================================== ==========================================================
 file                                 view
@@ -40,12 +47,12 @@ Clocks and budgets
 
 core_clk is shared with the FFT and the demapper. The block's insertion delay is held to
 at most 2.7 ns at the slow corner, so that the chip can balance the three blocks, and the
-port registers form a skew group within 0.3 ns of their mean arrival. In run r14 the
-port registers' mean arrival of core_clk, as sign-off reports it, is 2.031 ns at the slow
-corner, 1.300 ns at typical and 0.892 ns at the fast corner (reg_clk 0.504, 0.323 and
-0.217 ns). The project's clock check (scripts/check_clock.tcl, run by ``make signoff`` at
-the slow and fast corners) gives 2.038 and 0.901 ns for that mean, and the latest
-register at 2.452 ns slow and 1.114 ns fast. The chip's tree should reach the FFT and the
+port registers form a skew group within 0.3 ns of their mean arrival. In run r15
+(release 1.2) the port registers' mean arrival of core_clk, as sign-off reports it, is
+MEAN_SIGNOFF. The project's clock check (scripts/check_clock.tcl, run by ``make signoff``
+at the slow and fast corners) gives 2.040 and 0.901 ns for that mean, and the latest
+register at 2.464 ns slow and 1.118 ns fast (2.038, 0.901, 2.452 and 1.114 ns in
+release 1.1). The chip's tree should reach the FFT and the
 demapper that much later than this block's clock pin. The port budgets count from that mean arrival:
 
 ================ ========= ============================
@@ -78,8 +85,10 @@ core_rst_n is low, and an access needs core_rst_n low on the cycles on either si
 Scan and BIST
 -------------
 
-The nine chains are stitched by location after placement. The eight core_clk chains hold
-633 to 636 flops each and the reg_clk chain 89, 5,163 flops in all (run r14). In shift mode
+The nine chains are stitched by location after placement. In release 1.2 the eight
+core_clk chains hold 633 to 635 flops each, except chain 1 with 683, which took the 48
+registers of ECO 1, and the reg_clk chain holds 89, 5,211 flops in all (run r15). Release
+1.1 had 635 in chain 1 and 5,163 in all. In shift mode
 scan_en and test_mode are high, every clock gate is open, the SRAM enables are held low and
 both resets bypass their synchronizers, so the tester holds core_rst_n and reg_rst_n high
 through the shift. scan_in and scan_out are timed at 10 ns each way in the 40 ns shift
@@ -104,7 +113,7 @@ The supply pins are the TopMetal1 straps, VDD and VSS, running north to south. T
 is left to the chip. We assumed that the chip's TopMetal2 straps cross them on a 150 um
 pitch, starting half a pitch above the core's south edge, and feed the block there in the
 static drop analysis. The block's power and drop figures are at the typical corner with
-the testbench's workload: in run r14, 80.5 mW on test=workload (5,253 cycles per
-symbol) and a static drop of 0.092% (1.11 mV) on the worse rail. Of the 3% that each rail
+the testbench's workload: in run r15 (release 1.2), POWER_FIGURE on test=workload
+(5,253 cycles per symbol) and a static drop of IR_FIGURE on the worse rail. Of the 3% that each rail
 may lose from the chip's supply pins to the cells, the block's own grid takes that 0.1%; the
 chip's grid above TopMetal1 has the rest, and its drop adds to the block's.

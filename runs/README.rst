@@ -208,6 +208,29 @@ that decided something.
      - 69,479 placed
      - 933,295
 
+   * - e1a to e1f
+     - trees between b42df53 and 23b1870, on r14's build
+     - 2
+     - ECO 1 trials to the routed ECO database (e1d and e1f signed off in part)
+     - -4.341 (e1a) to +0.318 (e1d)
+     -
+     - see the record
+     - 0
+     - 0
+     -
+     -
+   * - r15
+     - e8085ca clean clone (release 1.1), ECO 1 at 23b1870 and 883754e (release 1.2)
+     - 2
+     - sign-off of release 1.1 and of ECO 1
+     - SIGNOFF_SETUP
+     - 0
+     - SIGNOFF_HOLD
+     - 0
+     - 0
+     - PLACED_CELLS
+     - CELL_AREA
+
 Records:
 
 - r01_first_synthesis.rst: the size and the choice of LANES = 2
@@ -223,5 +246,6 @@ Records:
 - r12_worst_paths.rst: the worst setup and hold path of each path class in r12 (``make worst-paths``)
 - r13_r14_liberty.rst: r13 and r14, the flow on sign-off's cell Liberty, and the release run of 1.1
 - r14_worst_paths.rst: the worst setup and hold path of each path class in r14 (``make worst-paths``)
-- signoff.csv: the figures of r13, written by ``signoff run --record`` on its build with its views committed; r14 lies within the record check's bounds of them (release 1.0 kept r10e's)
-- layout.png: the routed layout of r14 (``make layout-picture``)
+- signoff.csv: the figures of r13 for ``pnce``, written by ``signoff run --record`` on its build with its views committed (r14 and r15 lie within the record check's bounds of them), and of r15 for ``pnce_eco1``
+- e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2
+- layout.png: the routed layout of release 1.2, r15's ECO database (``scripts/layout_picture.py`` on ``build/eco1/final.gds``)

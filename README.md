@@ -10,41 +10,48 @@ the tones, the channel, the decisions and the output.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of run r14, the release run (final.gds with the kit's
-layer colours, SRAMs in yellow along the north and south edges), drawn by `scripts/layout_picture.py`
-(`make layout-picture`).
+The picture is the routed layout of release 1.2 (run r15's ECO database, final.gds with
+the kit's layer colours, SRAMs in yellow along the north and south edges), drawn by
+`scripts/layout_picture.py`.
 
-## Status: signed off, release 1.1
+## Status: signed off, release 1.2
 
-Release 1.1 is commit 6178f87. Its design, constraints, stage scripts and views are
-those of d222c9f, from which run r14 was made (the commits since add the run record and the
-documents): `make signoff` in a fresh clone of d222c9f with `build/` linked to an empty
-folder under /var/cache and an empty HOME (RTL frozen at 1582bd9). Its verdict is
-SIGNOFF PASS: 30 checks passed; not applicable: lock (the clone has no lock folder beside
-it), frozen, levels, faults. The project's own checks in the same run all pass: floorplan
-and scan (54.02%, nine chains), pin order on the placed and the final database, X check,
-write-back latency 22, clock (insertion 2.452 ns slow, skew 0.500 ns, port registers
-within 0.233 ns of their mean), fanout (largest copy 16 leaf pins) and the scan shift
-through all nine chains.
+Release 1.2 is release 1.1 with ECO 1, which adds the common phase error readback
+(CPE_RE at 0x09 and CPE_IM at 0x0A; "ECO 1: common phase error readback" and the
+interface specification, Common phase error). It
+is made as a functional ECO on release 1.1's routed database: the frozen RTL, bench and
+stage scripts stay as they are, so `make` still rebuilds release 1.1, and the change is a
+set of patches in `eco/` that make applies to a copy in `build/eco1/src`, and the ECO
+stage in `eco/`, driven by `eco/eco1.mk`. Release 1.2 is commit RELEASE_COMMIT.
 
-`signoff run signoff/pnce.toml --release`, run in the project's own checkout on r14's
-build (so that the lock is compared), gave SIGNOFF PASS with the release bars: 31 checks
-passed, lock, rebuilt and record among them; not applicable: frozen, levels, faults. The hand-off views in `views/`
-equal r14's own (sign-off's rebuilt check passes); GDS, netlist, SDC and SPEF are r14's
-build outputs. `signoff/pending` is empty.
+Run r15 (run record "e1 and r15: ECO 1 on release 1.1's database"), in a clean clone with
+`build/` linked to an empty folder under /var/cache and an empty HOME:
 
-Release 1.1 replaces release 1.0 (60c7ebe, run r12). The RTL, constraints and stage scripts are
-the same but for one setting: the flow now reads the cell Liberty that sign-off reads (the flow platform's
-copy) in place of the kit's libs.ref copy, whose wider pin capacitance ranges had made
-the stages about 0.18 ns more pessimistic than sign-off at the slow corner. The flow's
-final timing now equals sign-off's, and the timing models carry sign-off's pin
-capacitances (run record "r13 and r14: the flow on sign-off's cell Liberty"). The
-abstract is unchanged; the timing models, GDS and netlist differ from 1.0's.
+- `make signoff` at e8085ca rebuilt release 1.1 byte for byte as r14 (final database,
+  abstract and timing models) and gave `SIGNOFF PASS pnce: 30 passed; not applicable:
+  lock, frozen, levels, faults`. Its own checks passed as in r14. Its ECO part ran an
+  earlier patch and was stopped.
+- `make eco1` at 23b1870 built the ECO (37 minutes), and `signoff run
+  signoff/pnce_eco1.toml --record` at 883754e gave ECO_VERDICT. The project's own checks
+  on the ECO database (`make eco1-checks`) all pass: floorplan and scan (nine chains,
+  chain 1 now 683 flops), pin order on the final database, X check and write-back latency
+  22 on the patched RTL, clock (insertion 2.464 ns slow, skew 0.505 ns, port registers
+  within 0.252 ns of their mean), fanout (largest copy 19 leaf pins) and the scan shift
+  through all nine chains.
 
-What is open or thin, all within the specification's limits: the clock skew (0.500 ns of
-0.6) and the port registers' window (0.233 ns of 0.3) have less margin than in r09; the
-placed design is over the plan's cell count. The run records list these with their
-figures.
+RELEASE_RUN
+
+The ECO's frozen figures against release 1.1's database, with the goals that
+`signoff/pnce_eco1.toml` set before the first routed run: FROZEN_FIGURES. The thin
+margins moved little: skew 0.500 to 0.505 ns of 0.6, port-register window 0.233 to
+0.252 ns of 0.3, hold at the fast corner +0.081 to HOLD_AFTER ns.
+
+What is open or thin, within the specification's limits: the skew and port-register
+margins above; the 48 new registers sit up to about 500 um from their clock leaves, since
+the register file's strip has no free site for a scan flop and no start cell may move; a
+spare leaf buffer of the register file's tree now drives eight of them. Release 1.1
+(6178f87, run r14) stays buildable from the same commit with `make` and passes
+`signoff/pnce.toml`.
 
 ## Targets
 
