@@ -17,3 +17,21 @@ pnce,symbol_cycle_margin,297
 pnce,synth_cells,100735
 pnce,timed_endpoints,22312
 pnce,wire_length_um,3.66554e+06
+pnce_eco1,bench_cycles_per_symbol,5253
+pnce_eco1,bench_lanes,2
+pnce_eco1,bench_register_cycles,7
+pnce_eco1,cell_area_um2,939322
+pnce_eco1,core_area_um2,1.98928e+06
+pnce_eco1,die_area_um2,2.05035e+06
+pnce_eco1,die_aspect,1.57685
+pnce_eco1,excepted_endpoints,170
+pnce_eco1,exceptions,17
+pnce_eco1,hold_slack_ns,0.083241
+pnce_eco1,max_delays_ns,67.272
+pnce_eco1,period_ns,7.272
+pnce_eco1,power_mw,81.0088
+pnce_eco1,setup_slack_ns,0.314743
+pnce_eco1,symbol_cycle_margin,297
+pnce_eco1,synth_cells,100604
+pnce_eco1,timed_endpoints,22552
+pnce_eco1,wire_length_um,3.73681e+06
