@@ -37,7 +37,9 @@ registers. Both reset with the core domain, to J0 = 1.
   can be read any number of times and returns the same value until the next CPE_RE read.
 - A core reset between the two reads sets CPE_IM back to 0x0000 and CPE_RE to 0x4000, and
   STATUS.core_restarted is set. The host sees the broken pair from that bit.
-- A register reset alone changes neither value.
+- A register reset changes neither value, but a CPE_RE read that it cuts after the core
+  has taken it is still carried out and reloads CPE_IM (design review E1), so the host
+  starts the pair again with a CPE_RE read.
 
 The host reads the pair after SYMBOLS has counted a symbol. S2 completes before P4 of the
 same symbol, so at that point the pair holds that symbol's J0, or a later symbol's if the

@@ -248,6 +248,11 @@ saw the earlier capture, but CPE_IM reads 0x0e1f, not 0x18af"), the copy without
 (registers and resets), the new imaginary part taken in the cycle of the read (registers,
 at the 66-cycle trial only) and CPE_IM read from the capture register (registers).
 
+In run r15 the patched bench passed all twelve runs on the patched RTL, with coverage of
+99.65% of lines and 99.14% of branches and mutants caught 28 of 30 (93.3%) and 15 of 20
+(75.0%). The survivors are those argued above. The default draw put no mutant in the new
+logic, so the wrong copies above stand in for that.
+
 Weak points of these checks:
 
 - (16384, 0) is also the reset value, so the training and fallback checks rely on the

@@ -223,13 +223,13 @@ that decided something.
      - e8085ca clean clone (release 1.1), ECO 1 at 23b1870 and 883754e (release 1.2)
      - 2
      - sign-off of release 1.1 and of ECO 1
-     - SIGNOFF_SETUP
+     - +0.315 (ECO 1), +0.306 (release 1.1)
      - 0
-     - SIGNOFF_HOLD
+     - +0.083 func, +0.100 shift (ECO 1)
      - 0
      - 0
-     - PLACED_CELLS
-     - CELL_AREA
+     - 69,865 placed (ECO 1)
+     - 939,322 (ECO 1)
 
 Records:
 

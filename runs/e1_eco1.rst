@@ -122,7 +122,48 @@ window (0.252 of 0.3 ns, at ``u_recip.prod_high[14]``). The trunk was routed aga
 its own guides, which moves the tree's arrivals by a few picoseconds, and the new loads
 add a little to the register file's leaves.
 
-SIGNOFF_SECTION
+Sign-off
+--------
+
+``signoff run signoff/pnce_eco1.toml --record`` in r15's clone (883754e) ran every check
+and failed one goal:
+
+::
+
+    FAIL  goals        11 of 12 items passed, 0 s
+            fail cells_removed: 76 (at most 70)
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF FAIL pnce_eco1 (not signed off): 29 passed; failed: goals; not applicable: lock, levels, faults, record
+
+The bound of 70 was set from the 66 swept cells before the first routed run. The ten
+renamed registers count as removed cells too, so the bound was raised to 80 (4b1e872), and
+the figures that run recorded were committed. ``signoff run signoff/pnce_eco1.toml
+--release`` in the project's own checkout on r15's build then gave ``SIGNOFF PASS pnce_eco1: 32 passed; not applicable: levels, faults`` (lock, rebuilt, goals
+and record among the 32).
+
+Sign-off's figures, release 1.1 (r14) against ECO 1 (r15):
+
+======================================= ================= =================
+figure                                  release 1.1       ECO 1
+======================================= ================= =================
+setup, func slow                        +0.306 ns         +0.315 ns
+hold, func fast / shift fast            +0.081 / +0.092   +0.083 / +0.100
+clock skew (sign-off)                   0.500 ns          0.505 ns
+port skew (sign-off)                    0.240 ns          0.259 ns
+clock-pin slew, typical                 99.2 ps           97.4 ps
+power, typical, test=workload           80.5 mW           81.0 mW
+static drop                             0.092% (1.11 mV)  0.092% (1.11 mV)
+placed cells                            69,479            69,865
+cell area                               933,295 um2       939,322 um2
+wire length                             3.67 m            3.74 m
+DRC, LVS                                0, clean          0, clean
+coverage, lines / branches              99.65% / 99.13%   99.65% / 99.14%
+mutants, all / control                  93.3% / 75.0%     93.3% / 75.0%
+======================================= ================= =================
+
+Frozen figures against release 1.1's database: cells_added 452, cells_removed 76 (66
+swept and 10 renamed), cells_resized 0, cells_moved 0, nets_rerouted 998. The ports, pins,
+pin order, outline, placement and clock tree are unchanged but for the listed exceptions.
 
 How the ECO's timing differs from the release stages
 ----------------------------------------------------
