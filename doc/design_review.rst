@@ -278,8 +278,10 @@ on the layout.
      - Release 1.1's own ECO stage reroutes every wide-rule clock net whole (ten trunk nets
        came out open in r06 without it), which would add 106 nets to nets_rerouted
      - medium
-     - The ECO makes again only the nets it changed, and the other nets keep their wires.
-       The routing check of the sign-off run shows whether any trunk net opened
+     - Found right in trial e1b: left with their wires, six trunk nets came out open, and
+       made again with new guides (e1c) the tree grew to 3.26 ns. The ECO makes again the
+       nets it changed, and the 106 wide-rule nets lose only their wires and are routed
+       again from the release's own guides; the goal on nets_rerouted allows for them
      - routing check and nets_rerouted of the ECO's sign-off run
    * - P6
      - Timing repair could resize or move a start cell, which the frozen placement forbids

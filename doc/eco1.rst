@@ -109,9 +109,15 @@ The scripts are in ``eco/`` and ``eco/eco1.mk`` drives them.
    are estimated from placement. Start cells, unchanged nets and the clock tree are held,
    so repair works on the new paths only.
 8. Routing. Every net that the ECO changed is made again inside an incremental global
-   route, so the router takes it as new, and the other nets keep their wires. Detailed
-   routing, antenna repair and fill follow, then release 1.1's finishing script writes the
-   final database, extraction at both corners, the GDS and the views.
+   route, so the router takes it as new. The wide-rule clock nets lose their wires and are
+   routed again from the release's own guides, since the router tears such a net up when
+   it loads it from the database. The other nets keep their wires. Detailed routing,
+   antenna repair and fill follow.
+9. Last violations. The routed database is extracted in a session of its own and timed in
+   the functional mode. With nothing failing it is passed on unchanged, otherwise the new
+   nets are repaired and routed again.
+10. Views. Release 1.1's finishing script writes the final database, the extraction at
+    both corners, the GDS and the views into ``build/eco1``.
 
 Sign-off
 --------

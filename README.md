@@ -18,9 +18,8 @@ the kit's layer colours, SRAMs in yellow along the north and south edges), drawn
 
 Release 1.2 is release 1.1 with ECO 1, which adds the common phase error readback
 (CPE_RE at 0x09 and CPE_IM at 0x0A; "ECO 1: common phase error readback" and the
-interface specification, Common phase error). It
-is made as a functional ECO on release 1.1's routed database: the frozen RTL, bench and
-stage scripts stay as they are, so `make` still rebuilds release 1.1, and the change is a
+interface specification, Common phase error). It is made as a functional ECO on release
+1.1's routed database: the frozen RTL, bench and stage scripts stay as they are, so `make` still rebuilds release 1.1, and the change is a
 set of patches in `eco/` that make applies to a copy in `build/eco1/src`, and the ECO
 stage in `eco/`, driven by `eco/eco1.mk`. Release 1.2's design, ECO stage,
 configuration and views are those of 4b1e872, and the commits after it add the run
@@ -59,8 +58,8 @@ What is open or thin, within the specification's limits: the skew and port-regis
 margins above; the 48 new registers sit up to about 500 um from their clock leaves, since
 the register file's strip has no free site for a scan flop and no start cell may move; a
 spare leaf buffer of the register file's tree now drives eight of them. Release 1.1
-(6178f87, run r14) stays buildable from the same commit with `make` and passes
-`signoff/pnce.toml`.
+(6178f87, run r14) is still built by `make` from the same checkout: r15 rebuilt it at
+e8085ca and signed it off, and no stage script of it has changed since.
 
 ## Targets
 
