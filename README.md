@@ -47,7 +47,7 @@ Run r15 (run record "e1 and r15: ECO 1 on release 1.1's database"), in a clean c
 passed; not applicable: levels, faults`, with lock, rebuilt, goals and record among the
 passed checks. The committed views in `views/eco1/` equal r15's own, and GDS, netlist,
 SDC and SPEF are r15's build outputs in `build/eco1/`. `signoff/pending` is empty. CI
-(`.ci/run` on a clean clone of 159ca76, empty HOME) passed in 18 minutes 38 seconds.
+(`.ci/run` on a clean clone of c9ae2b1, empty HOME) passed in 17 minutes 22 seconds.
 
 The ECO's frozen figures against release 1.1's database: 452 cells added, 76 removed (66
 swept, 10 renamed), none resized or moved, 998 nets rerouted. The thin margins moved
