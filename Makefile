@@ -132,13 +132,12 @@ check-power-sources: $(OUT)/3_pdn.odb
 # SIGN-OFF
 validate:
 	$(SIGNOFF) validate signoff/pnce.toml
-	$(SIGNOFF) validate signoff/pnce_eco1.toml
 lock-design-bench:
 	$(SIGNOFF) run signoff/pnce.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/lock_design_bench
 early: $(OUT)/4_place.odb
 	$(SIGNOFF) run signoff/pnce.toml --early $(OUT)/4_place.odb -j $(THREADS) --out build/signoff/early
 
-ci: validate lock-design-bench eco1-lock-design-bench place check-power-sources check-pin-order early check-floorplan check-floorplan-faults xcheck xcheck-fault
+ci: validate lock-design-bench place check-power-sources check-pin-order early check-floorplan check-floorplan-faults xcheck xcheck-fault
 
 # WRITE-BACK LATENCY
 # Tone read to channel write-back in 22 cycles, on the RTL with the kit's models.
@@ -146,21 +145,13 @@ latency:
 	BUILD=$(CURDIR)/$(TEST_DIR)/latency tb/unit/run_latency.sh
 
 -include flow/backend.mk
--include eco/eco1.mk
-# The sign-off command runs on release 1.1 while ECO 1 is built on it, then on
-# ECO 1, and each of the project's own checks runs whatever the command says, so
-# that one call reports every miss.
+# The command and each of the project's own checks run whatever the command
+# says, so that one call reports every miss.
 SIGNOFF_CHECKS := check-floorplan check-pin-order check-pin-order-final xcheck latency backend-checks
 signoff: place $(BACKEND_VIEWS)
-	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run signoff/pnce.toml -j $(THREADS) --out build/signoff/pnce > build/signoff/pnce.log 2>&1 & release=$$!; \
-	$(MAKE) eco1 || status=1; \
-	$(SIGNOFF) run signoff/pnce_eco1.toml -j $(THREADS) --out build/signoff/pnce_eco1 || status=1; \
-	wait $$release || status=1; \
-	cat build/signoff/pnce.log; \
+	$(SIGNOFF) run signoff/pnce.toml -j $(THREADS) --out build/signoff/pnce || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 clean:

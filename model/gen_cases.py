@@ -177,6 +177,14 @@ def case_table():
         pilot_levels=(47,), gain=0.9, phase=0.2, echoes=[(0.05, 2.0, 0.3)],
         idle=[0.98, 0.98, 1.0, 0.99], cpe_step=0.01, ici=0.004, snr_db=30.0)
 
+    # J0 moves by a few hundred LSB from symbol to symbol, so that the bench can tell each capture
+    # of CPE_RE and CPE_IM from the one before. Symbol 2 trains and symbol 4 is all zero, so both
+    # give J0 = (16384, 0) after a solved symbol. P2 and P4 of symbol 4 take H down to 9/16 of
+    # its value, and from then on J0 sits near 1.7.
+    add("cpe", 118, all_tones(), [settings_word(2, 2)] * 2 + [settings_word(2, 2, 1)] + [settings_word(2, 2)] * 13,
+        pilot_levels=PILOT_QPSK_HALF, gain=0.9, phase=0.5, echoes=[(0.05, 2.0, 0.6)], zero_symbol=4,
+        cpe_step=0.04, ici=0.006, snr_db=30.0)
+
     add("workload", 112, every(8, 7), [settings_word(3, 3)] * 12,
         gain=0.96, phase=0.02, echoes=[(0.02, 2.5, 1.4)],
         cpe_step=0.008, ici=0.006, snr_db=32.0, overflow={4: 2, 9: 1})
@@ -270,7 +278,7 @@ def data_mask(pattern):
 
 def build(case):
     pattern = case["pattern"]
-    tones_all, expect_all, flags = [], [], []
+    tones_all, expect_all, flags, cpe = [], [], [], []
     summary = dict(P1=[], P2=[], P4=[], errors=0, data=0, fallback=0, train_error=0)
     for step in simulate(case):
         symbol, settings, core = step["symbol"], step["settings"], step["core"]
@@ -278,6 +286,7 @@ def build(case):
         tones_all += step["tones"]
         expect_all += step["words"]
         flags.append(step["flag"])
+        cpe += model.cpe_words(core.last["s2"]["j0"])
         summary["fallback"] += step["flag"]
 
         if case.get("zero_symbol") == symbol:
@@ -300,7 +309,7 @@ def build(case):
 
     if case.get("shift_from_b3"):
         check_shift_from_b3(case, core)
-    cfg = [len(case["settings"])] + list(case["settings"]) + entries + flags
+    cfg = [len(case["settings"])] + list(case["settings"]) + entries + flags + cpe
     return cfg, tones_all, expect_all, summary
 
 

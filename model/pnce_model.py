@@ -495,15 +495,21 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
+def cpe_words(j0):
+    return [j0[0] & 0xFFFF, j0[1] & 0xFFFF]
+
+
 def read_case(name, directory=CASE_DIR):
     cfg = read_hex(os.path.join(directory, name + ".cfg.hex"))
     count = cfg[0]
     tones = read_hex(os.path.join(directory, name + ".tones.hex"))
     expect = read_hex(os.path.join(directory, name + ".expect.hex"))
+    cpe = cfg[2 * count + 1 + TONES:4 * count + 1 + TONES]
     return dict(symbols=count,
                 settings=cfg[1:count + 1],
                 pilots=cfg[count + 1:count + 1 + TONES],
                 flags=cfg[count + 1 + TONES:2 * count + 1 + TONES],
+                j0=[(to_signed16(cpe[2 * s]), to_signed16(cpe[2 * s + 1])) for s in range(len(cpe) // 2)],
                 tones=[tones[s * TONES:(s + 1) * TONES] for s in range(count)],
                 expect=[expect[s * TONES:(s + 1) * TONES] for s in range(count)])
 
@@ -514,11 +520,13 @@ def run_case(case, trace=None):
     core.write_pilot_table(case["pilots"])
     outputs = []
     flags = []
+    j0 = []
     for settings, tones in zip(case["settings"], case["tones"]):
         words, flag = core.run_symbol(tones, settings)
         outputs.append(words)
         flags.append(flag)
-    return outputs, flags
+        j0.append(core.last["s2"]["j0"])
+    return outputs, flags, j0
 
 
 # COMMAND LINE
@@ -534,11 +542,13 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     path = os.path.join(args.out, args.trace + ".trace")
     with open(path, "w") as trace:
-        outputs, flags = run_case(case, trace)
+        outputs, flags, j0 = run_case(case, trace)
 
     mismatches = sum(got != want for symbol, expect in zip(outputs, case["expect"])
                      for got, want in zip(symbol, expect))
     mismatches += sum(got != want for got, want in zip(flags, case["flags"]))
+    mismatches += sum(got != want for got, want in zip(j0, case["j0"]))
+    mismatches += abs(len(j0) - len(case["j0"]))
     print(f"{path}: {case['symbols']} symbols, {mismatches} mismatches against the case files")
     return 1 if mismatches else 0
 

@@ -302,8 +302,9 @@ class Cases(unittest.TestCase):
         self.assertTrue(names, "no cases in " + model.CASE_DIR)
         for name in names:
             case = model.read_case(name)
-            outputs, flags = model.run_case(case)
+            outputs, flags, j0 = model.run_case(case)
             self.assertEqual(flags, case["flags"], name)
+            self.assertEqual(j0, case["j0"], name)
             self.assertEqual(outputs, case["expect"], name)
 
 

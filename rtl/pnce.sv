@@ -152,6 +152,9 @@ module pnce
   logic      entry_accept;
   logic      solve_fallback;
   logic      frame_error;
+  logic      s2_done;
+  logic signed [15:0] j0_re;
+  logic signed [15:0] j0_im;
 
   pnce_sync u_ready_sync (
     .clk  (reg_clk),
@@ -181,6 +184,9 @@ module pnce
     .entry_data     (entry_data),
     .entry_accept   (entry_accept),
     .solve_fallback (solve_fallback),
+    .s2_done        (s2_done),
+    .j0_re          (j0_re),
+    .j0_im          (j0_im),
     .frame_error    (frame_error),
     .symbol_done    (symbol_done),
     .busy           (busy)
@@ -514,8 +520,8 @@ module pnce
     .done       (solve_done),
     .j1_re      (j1_re),
     .j1_im      (j1_im),
-    .j0_re      (),
-    .j0_im      (),
+    .j0_re      (j0_re),
+    .j0_im      (j0_im),
     .jm_re      (jm_re),
     .jm_im      (jm_im),
     .c0_re      (c0_re),
@@ -523,6 +529,9 @@ module pnce
     .c0pow      (solved_c0pow),
     .fallback   (solve_fallback)
   );
+
+  // J0 of the second solve is valid in the cycle of solve_done during S2.
+  assign s2_done = solve_done && (pass_copy[COPIES-1] == PASS_S2);
 
   // BIST BOUNDARY
   // These registers keep no reset, so that a march can run while core_rst_n holds the

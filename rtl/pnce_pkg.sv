@@ -31,6 +31,8 @@ package pnce_pkg;
   localparam logic [5:0] ADDR_FRAME_ERRORS = 6'h06;
   localparam logic [5:0] ADDR_SYMBOLS = 6'h07;
   localparam logic [5:0] ADDR_CONFIG = 6'h08;
+  localparam logic [5:0] ADDR_CPE_RE = 6'h09;
+  localparam logic [5:0] ADDR_CPE_IM = 6'h0a;
 
   localparam int STATUS_CORE_RESTARTED = 0;
   localparam int STATUS_ENTRY_ERROR = 1;

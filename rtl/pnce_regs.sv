@@ -24,6 +24,9 @@ module pnce_regs
   output logic [12:0] entry_data,
   input  logic        entry_accept,
   input  logic        solve_fallback,
+  input  logic        s2_done,            // J0 of the symbol's second solve is valid
+  input  logic [15:0] j0_re,
+  input  logic [15:0] j0_im,
   input  logic        frame_error,
   input  logic        symbol_done,
   input  logic        busy
@@ -80,6 +83,10 @@ module pnce_regs
   logic [15:0] frame_errors;
   logic [15:0] symbols;
   logic [15:0] read_value;
+  logic        read_cpe_re;
+  logic [15:0] cpe_re;
+  logic [15:0] cpe_im;
+  logic [15:0] cpe_im_read;
 
   function automatic logic [15:0] settings_word(input settings_t value);
     return {7'd0, value.train, 1'b0, value.forget, 1'b0, value.qam_bits};
@@ -214,6 +221,7 @@ module pnce_regs
   assign write_frame_errors = core_req & core_write & (core_addr == ADDR_FRAME_ERRORS);
   assign write_symbols = core_req & core_write & (core_addr == ADDR_SYMBOLS);
   assign apply = write_ctrl & core_wdata[1];
+  assign read_cpe_re = core_req & ~core_write & (core_addr == ADDR_CPE_RE);
 
   // PILOT ENTRY
   assign entry_we = write_entry & ~run;
@@ -286,6 +294,26 @@ module pnce_regs
     end
   end
 
+  // COMMON PHASE ERROR
+  // A read of CPE_RE copies the imaginary part of the same capture for CPE_IM, so that
+  // the pair read in that order comes from one symbol. A capture in the cycle of that
+  // read is seen by the next CPE_RE read.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cpe_re <= ONE_Q14;
+      cpe_im <= '0;
+      cpe_im_read <= '0;
+    end else begin
+      if (s2_done) begin
+        cpe_re <= j0_re;
+        cpe_im <= j0_im;
+      end
+      if (read_cpe_re) begin
+        cpe_im_read <= cpe_im;
+      end
+    end
+  end
+
   // READ
   always_comb begin
     read_value = '0;
@@ -303,6 +331,8 @@ module pnce_regs
       ADDR_FRAME_ERRORS: read_value = frame_errors;
       ADDR_SYMBOLS: read_value = symbols;
       ADDR_CONFIG: read_value = {7'd0, 5'(WRITEBACK_LATENCY), 4'(LANES)};
+      ADDR_CPE_RE: read_value = cpe_re;
+      ADDR_CPE_IM: read_value = cpe_im_read;
       default: read_value = '0;
     endcase
   end
