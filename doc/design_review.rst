@@ -227,7 +227,7 @@ on the layout.
      - With the bench frozen, the patched RTL fails framing and registers (0x09 and 0x0A
        no longer read 0), nothing checks the pairing, and the cases carry no J0
      - high
-     - Bench and model patch in ``eco/``: the model writes J0 per symbol into every case,
+     - Bench and model patch (``eco/`` in release 1.2, the release bench since revision B): the model writes J0 per symbol into every case,
        the register checks expect CPE_RE and CPE_IM, and a directed run covers the pairing
        cases
      - patched bench, runs registers, resets, framing, qam, acquire, cases

@@ -9,6 +9,10 @@ database. The frozen RTL, bench and stage scripts stay as they are, so ``make`` 
 rebuilds release 1.1, and the change lives in ``eco/`` as patches and in the ECO stage
 script. The result is release 1.2.
 
+Revision B takes ECO 1 into the RTL, the model and the bench, so the patches, the ECO stage
+and its configuration left main then. They stay in release 1.2's commit (4b1e872), with
+``eco/eco1.mk`` as the make file that ran them, and this note keeps the change's plan.
+
 Registers
 ---------
 

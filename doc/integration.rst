@@ -13,15 +13,13 @@ interface, Common phase error). The ports, pins and abstract are those of releas
 Views
 -----
 
-``make signoff`` rebuilds every view from the committed files, release 1.1's into
-``build/pnce/`` and release 1.2's, which adds the common phase error readback by ECO 1,
-into ``build/eco1/``, each from its own final routed database. Chip integration takes
-release 1.2. The abstract and the two timing models of each release are also committed,
-release 1.1's in ``views/`` (``make update-views``) and release 1.2's in ``views/eco1/``
-(``make update-eco1-views``), and sign-off's rebuilt check holds each set to the one its
-run builds. GDS, netlist and SPEF stay build outputs. Release 1.2's views come from run
-r15 and are characterized with the cell Liberty that sign-off reads. Its abstract equals
-release 1.1's, since the ECO moved no pin and no obstruction:
+``make signoff`` rebuilds every view from the committed files into ``build/pnce/``, from
+the final routed database. Chip integration takes release 1.2 (commit 4b1e872, run r15),
+whose views were built by ECO 1's stage into ``build/eco1/`` and committed in
+``views/eco1/`` of that commit. Main is now at revision B, whose views are not yet built,
+and ``views/`` holds release 1.1's abstract and timing models (``make update-views``).
+Release 1.2's abstract equals release 1.1's, since the ECO moved no pin and no
+obstruction. GDS, netlist and SPEF stay build outputs:
 
 ==================================== ==========================================================
 file                                 view

@@ -218,10 +218,10 @@ No survivor is a known fault without a test.
 ECO 1 bench
 -----------
 
-Release 1.2 is verified with a patched copy of the bench and model (``eco/bench.patch``
-and ``eco/cases.patch``, applied by ``make eco1-source`` into ``build/eco1/src``), written
-from the ECO plan and the interface specification by someone other than the author of the
-RTL change. The release bench above stays frozen and still passes on release 1.1.
+Release 1.2 was verified with a patched copy of the bench and model (``eco/bench.patch``
+and ``eco/cases.patch`` of release 1.2's commit), written from the ECO plan and the
+interface specification by someone other than the author of the RTL change. Revision B
+takes that copy as the release bench, and its cases as ``tests/cases/``.
 
 - The model writes J0 of each symbol's S2 into every ``NAME.cfg.hex``, after the fallback
   flags, and its self-tests compare J0 too. A new 16-symbol case, ``cpe``, feeds the

@@ -14,57 +14,39 @@ The picture is the routed layout of release 1.2 (run r15's ECO database, final.g
 the kit's layer colours, SRAMs in yellow along the north and south edges), drawn by
 `scripts/layout_picture.py`.
 
-## Status: signed off, release 1.2
+## Status: revision B in progress, release 1.2 signed off
 
-Release 1.2 is release 1.1 with ECO 1, which adds the common phase error readback
-(CPE_RE at 0x09 and CPE_IM at 0x0A; "ECO 1: common phase error readback" and the
-interface specification, Common phase error). It is made as a functional ECO on release
-1.1's routed database: the frozen RTL, bench and stage scripts stay as they are, so `make` still rebuilds release 1.1, and the change is a
-set of patches in `eco/` that make applies to a copy in `build/eco1/src`, and the ECO
-stage in `eco/`, driven by `eco/eco1.mk`. Release 1.2's design, ECO stage,
-configuration and views are those of 4b1e872, and the commits after it add the run
-record and the documents.
+Main now holds revision B, the first full-layer revision after ECO 1. ECO 1's RTL and
+model changes are folded into `rtl/` and `model/`, and the bench and cases are release
+1.2's. Revision B's power, clock tree, tie, SRAM pin buffer and spare cell changes are
+planned in the specification (Power) and are built on this RTL. Until revision B is
+signed off, `make signoff` on main builds the folded RTL with the stage scripts, and no run
+has yet shown a sign-off of it. The committed views in `views/` are still release 1.1's.
 
-Run r15 (run record "e1 and r15: ECO 1 on release 1.1's database"), in a clean clone with
-`build/` linked to an empty folder under /var/cache and an empty HOME:
+Releases so far, each signed off by `signoff run --release` on the run named:
 
-- `make signoff` at e8085ca rebuilt release 1.1 byte for byte as r14 (final database,
-  abstract and timing models) and gave `SIGNOFF PASS pnce: 30 passed; not applicable:
-  lock, frozen, levels, faults`. Its own checks passed as in r14. Its ECO part ran an
-  earlier patch and was stopped.
-- `make eco1` at 23b1870 built the ECO (37 minutes), and `signoff run
-  signoff/pnce_eco1.toml --record` at 883754e ran every check and failed only the goal on
-  removed cells, whose bound had not counted the ten renamed registers (76 against 70).
-  The bound was raised to 80 and the recorded figures committed (4b1e872). The project's
-  own checks on the ECO database (`make eco1-checks`) all pass: floorplan and scan (nine chains,
-  chain 1 now 683 flops), pin order on the final database, X check and write-back latency
-  22 on the patched RTL, clock (insertion 2.464 ns slow, skew 0.505 ns, port registers
-  within 0.252 ns of their mean), fanout (largest copy 19 leaf pins) and the scan shift
-  through all nine chains.
+| release | commit | run | what it is |
+|---|---|---|---|
+| 1.0 | 60c7ebe | r12 | first sign-off |
+| 1.1 | 6178f87 (design and views of d222c9f) | r14, rebuilt byte for byte by r15 at e8085ca | flow on sign-off's cell Liberty, views characterized per corner |
+| 1.2 | 4b1e872 (design, ECO stage and views), record in c9ae2b1 and 8bdffec | r15 | release 1.1 with ECO 1 (CPE_RE 0x09, CPE_IM 0x0A) made on its routed database |
 
-`signoff run signoff/pnce_eco1.toml --release`, run in the project's own checkout at
-4b1e872 on r15's build (so that the lock is compared), gave `SIGNOFF PASS pnce_eco1: 32
-passed; not applicable: levels, faults`, with lock, rebuilt, goals and record among the
-passed checks. The committed views in `views/eco1/` equal r15's own, and GDS, netlist,
-SDC and SPEF are r15's build outputs in `build/eco1/`. `signoff/pending` is empty. CI
-(`.ci/run` on a clean clone of c9ae2b1, empty HOME) passed in 17 minutes 22 seconds.
+Release 1.2 was built from release 1.1's routed database by the ECO stage and patches
+that lived in `eco/` up to 8bdffec. They applied to release 1.1's RTL only, so they left
+main with revision B and stay in history. In r15, `make signoff` at e8085ca rebuilt
+release 1.1 byte for byte as r14 and gave `SIGNOFF PASS pnce: 30 passed`, `make eco1` at
+23b1870 built the ECO, and `signoff run signoff/pnce_eco1.toml --release` at 4b1e872 on
+r15's build gave `SIGNOFF PASS pnce_eco1: 32 passed`. The record is in the run record
+"e1 and r15: ECO 1 on release 1.1's database".
 
-The ECO's frozen figures against release 1.1's database: 452 cells added, 76 removed (66
-swept, 10 renamed), none resized or moved, 998 nets rerouted. The thin margins moved
-little: skew 0.500 to 0.505 ns of 0.6, port-register window 0.233 to 0.252 ns of 0.3
-(sign-off's port skew 0.240 to 0.259 ns), hold at the fast corner +0.081 to +0.083 ns.
-
-What is open or thin, within the specification's limits: the skew and port-register
-margins above; the 48 new registers sit up to about 500 um from their clock leaves, since
-the register file's strip has no free site for a scan flop and no start cell may move; a
-spare leaf buffer of the register file's tree now drives eight of them. Release 1.1
-(6178f87, run r14) is still built by `make` from the same checkout: r15 rebuilt it at
-e8085ca and signed it off, and no stage script of it has changed since.
+On main at revision B's first commit, `signoff run signoff/pnce.toml --only
+lock,design,bench` passes (16 bench runs, 5,253 cycles a symbol), and the unit and
+periphery benches pass.
 
 ## Targets
 
-Release 1.2, measured on run r15's ECO database by `signoff run signoff/pnce_eco1.toml`
-unless a script is named. The runs are listed in the run table ("Runs", in `runs/`), and
+Release 1.2, measured on run r15's ECO database by `signoff run` on release 1.2's
+configuration (`signoff/pnce_eco1.toml` at 4b1e872) unless a script is named. The runs are listed in the run table ("Runs", in `runs/`), and
 release 1.1's figures (run r14) are in the run record of r15 beside these.
 
 | target | limit | measured | run | met |
@@ -100,7 +82,9 @@ release 1.1's figures (run r14) are in the run record of r15 beside these.
 
 ## RTL freeze
 
-The RTL is frozen at commit 1582bd9. Its last two changes are the wider c0 with the
+The RTL freeze of 1582bd9 is lifted for revision B, which takes ECO 1 into the RTL. A new
+freeze is declared after revision B's first full pass. Up to then the RTL was frozen at
+commit 1582bd9. Its last two changes are the wider c0 with the
 synchronized BIST reset select (c0873ea) and the lane cleanup that the RTL check asked for
 (1582bd9). From the freeze the floorplan takes a fixed outline, a core of
 1777.92 x 1118.88 um (296 rows) in a die of 1798.08 x 1140.30 um (2.050 mm2, aspect 1.58),
@@ -118,11 +102,10 @@ from a report, a review or a failing test, named in its commit.
 | `constraints/` | SDC by mode (`pnce_func.sdc`, `pnce_shift.sdc`) |
 | `flow/` | Yosys and OpenROAD Tcl, one script per stage |
 | `scripts/` | the project's own checks and report scripts |
-| `signoff/` | the sign-off configurations (`pnce.toml` for release 1.1, `pnce_eco1.toml` for ECO 1), the locked limits and the open items (`pending`) |
+| `signoff/` | the sign-off configuration `pnce.toml`, the locked limits, the power sources and the open items (`pending`) |
 | `doc/` | specification (`plan.rst`), interface, review table, verification notes, integration notes |
-| `eco/` | ECO 1: the RTL, bench and case patches and the ECO stage scripts (`eco/eco1.mk`) |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off abstract and timing models of release 1.1, and of release 1.2 in `views/eco1/`, generated (see `views/README.rst`) |
+| `views/` | the hand-off abstract and timing models of release 1.1, generated (see `views/README.rst`) |
 
 ## Tools
 
@@ -135,12 +118,9 @@ The IHP SG13G2 kit is used as installed in `$PDK_ROOT/ihp-sg13g2`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, lock, design and bench of the ECO's patched copy, the flow through placement, the early sign-off on the placed database, the floorplan and scan check, the four-state X check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database, the floorplan and scan check, the four-state X check |
 | `make place` | synthesis, floorplan, power grid, placement |
-| `make signoff` | every stage to GDS and the hand-off views of release 1.1, ECO 1 on its database, then `signoff run` on both configurations and the project's own checks on both (floorplan and scan, pin order, X check, write-back latency, clock, fanout, scan shift), each run whatever the others say |
-| `make eco1` | the patched copy, its synthesis and the ECO stage on release 1.1's final database, to release 1.2's views in `build/eco1/` |
-| `make eco1-checks` | the project's own checks on the ECO database and the patched RTL |
-| `make update-eco1-views` | copies release 1.2's abstract and timing models into `views/eco1/` |
+| `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks (floorplan and scan, pin order, X check, write-back latency, clock, fanout, scan shift), each run whatever the others say |
 | `make update-views` | copies the abstract and the timing models of the last run into `views/` |
 | `make layout-picture` | draws the routed layout into `build/pnce/layout.png` |
 | `make worst-paths` | after `make signoff`: the worst setup and hold path of each path class in each mode, on sign-off's extraction, into `build/pnce/reports/worst_paths_*.txt` |
