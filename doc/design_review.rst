@@ -221,8 +221,13 @@ on the layout.
      - medium
      - No RTL change. The interface states that such a read may still reload CPE_IM and
        that the host starts the pair again with a CPE_RE read after a register reset
-     - interface (Requests that meet). The patched bench's resets run tests a register
-       reset between the two reads, not one inside the CPE_RE transfer
+     - interface (Requests that meet). The register file's unit bench asserts reg_rst_n
+       for 4 cycles every 5 ns from reg_req to reg_ack of a CPE_RE read, at four core_clk
+       phases. It checks that no reg_ack follows, that the core carries the read out at
+       most once, that CPE_IM then returns the old or the new imaginary part as the core
+       did, and that the next CPE_RE and CPE_IM pair matches (seen to fail on a copy whose
+       register reset cleared CPE_IM). The release bench's resets
+       run tests a register reset between the two reads
    * - E2
      - With the bench frozen, the patched RTL fails framing and registers (0x09 and 0x0A
        no longer read 0), nothing checks the pairing, and the cases carry no J0

@@ -262,7 +262,9 @@ Weak points of these checks:
   where it runs.
 - The traffic check accepts any later symbol, and on these seeds it did not catch the
   first wrong copy above. Only the directed test did.
-- A register reset inside a CPE_RE transfer (design review E1) is not tested.
+- A register reset inside a CPE_RE transfer (design review E1) is tested only in the
+  register file's unit bench, which drives the capture input directly, not in the
+  top-level bench.
 
 Open points
 -----------

@@ -27,6 +27,9 @@ module regs_tb;
   logic [12:0] entry_data;
   logic        entry_accept;
   logic        solve_fallback = 1'b0;
+  logic        s2_done = 1'b0;
+  logic [15:0] j0_re = '0;
+  logic [15:0] j0_im = '0;
   logic        frame_error = 1'b0;
   logic        symbol_done = 1'b0;
   logic        busy = 1'b0;
@@ -42,7 +45,8 @@ module regs_tb;
     .core_ready_sync(core_ready_sync), .core_clk(core_clk), .core_rst_n(core_rst_n),
     .core_ready(core_ready), .run(run), .active(active), .boundary(boundary), .entry_we(entry_we),
     .entry_tone(entry_tone), .entry_data(entry_data), .entry_accept(entry_accept),
-    .solve_fallback(solve_fallback), .frame_error(frame_error), .symbol_done(symbol_done), .busy(busy)
+    .solve_fallback(solve_fallback), .s2_done(s2_done), .j0_re(j0_re), .j0_im(j0_im),
+    .frame_error(frame_error), .symbol_done(symbol_done), .busy(busy)
   );
 
   int errors = 0;
@@ -180,6 +184,37 @@ module regs_tb;
     end
   endtask
 
+  // CAPTURES AND CPE_RE READS
+  int reg_edges = 0;
+  int cpe_reads = 0;
+
+  always @(posedge reg_clk) begin
+    reg_edges <= reg_edges + 1;
+  end
+
+  always @(posedge core_clk) begin
+    if (dut.core_req === 1'b1 && dut.core_write === 1'b0 && dut.core_addr == ADDR_CPE_RE) begin
+      cpe_reads <= cpe_reads + 1;
+    end
+  end
+
+  task automatic capture(input logic [15:0] re, input logic [15:0] im);
+    @(negedge core_clk);
+    j0_re = re;
+    j0_im = im;
+    s2_done = 1'b1;
+    @(negedge core_clk);
+    s2_done = 1'b0;
+  endtask
+
+  // Four reg_clk periods are 11 core_clk periods less 8 ps, so the reg_clk cycle number
+  // modulo 4 picks the core_clk phase. Returns one negedge before that phase.
+  task automatic align(input int phase);
+    do begin
+      @(negedge reg_clk);
+    end while ((reg_edges + 1) % 4 != phase);
+  endtask
+
   // RESET CHECKS
   always @(negedge reg_clk) begin
     if (!reg_rst_n && (reg_ack || reg_rdata != 16'h0)) begin
@@ -198,6 +233,14 @@ module regs_tb;
   int cuts;
   logic cut_seen;
   int executed;
+  int read_cycles [4];
+  int trials;
+  int reads_before;
+  int carried_out;
+  logic [15:0] old_im;
+  logic [15:0] new_re;
+  logic [15:0] new_im;
+  logic [15:0] expected;
 
   // WATCHDOG
   initial begin
@@ -431,6 +474,75 @@ module regs_tb;
     $display("INFO register reset sweep: %0d of 14 requests carried out", executed);
     if (executed == 0 || executed == 14) begin
       fail("register reset sweep did not cover both outcomes");
+    end
+
+    // REGISTER RESET IN EACH CYCLE OF A CPE_RE READ
+    for (int phase = 0; phase < 4; phase++) begin
+      align(phase);
+      access(1'b0, ADDR_CPE_RE, 16'h0, value);
+      read_cycles[phase] = access_cycles;
+    end
+    $display("INFO CPE_RE read takes %0d, %0d, %0d and %0d reg_clk cycles at the four core_clk phases",
+             read_cycles[0], read_cycles[1], read_cycles[2], read_cycles[3]);
+
+    // The reset is asserted every 5 ns from reg_req to the reg_clk edge that would raise
+    // reg_ack, 1 ns off the reg_clk edges to keep it out of a race with them.
+    trials = 0;
+    carried_out = 0;
+    for (int phase = 0; phase < 4; phase++) begin
+      for (int step = 0; 1 + 5 * step < 20 * read_cycles[phase] - 10; step++) begin
+        old_im = 16'h2200 + 16'(trials);
+        new_re = 16'h3300 + 16'(trials);
+        new_im = 16'h4400 + 16'(trials);
+        capture(16'h1100 + 16'(trials), old_im);
+        expect_reg(ADDR_CPE_RE, 16'h1100 + 16'(trials));
+        expect_reg(ADDR_CPE_IM, old_im);
+        capture(new_re, new_im);
+
+        // cut at the minimum reset length
+        reads_before = cpe_reads;
+        align(phase);
+        @(negedge reg_clk);
+        present(1'b0, ADDR_CPE_RE, 16'h0);
+        #1;
+        repeat (step) #5;
+        if (reg_ack) begin
+          fail($sformatf("reg_ack came before the reset at phase %0d, %0d ns", phase, 1 + 5 * step));
+        end
+        reg_rst_port = 1'b0;
+        reg_req = 1'b0;
+        host_waiting = 1'b0;
+        #80;
+        reg_rst_port = 1'b1;
+
+        // Every other trial leaves the port idle first, so that a stray reg_ack shows as
+        // one with no request.
+        if (step % 2 == 1) begin
+          repeat (10) @(negedge reg_clk);
+        end
+
+        // CPE_IM keeps the old part unless the core carried the read out
+        access(1'b0, ADDR_CPE_IM, 16'h0, value);
+        expected = (cpe_reads == reads_before) ? old_im : new_im;
+        if (cpe_reads - reads_before > 1) begin
+          fail($sformatf("CPE_RE read cut at phase %0d, %0d ns carried out %0d times",
+                         phase, 1 + 5 * step, cpe_reads - reads_before));
+        end else if (value != expected) begin
+          fail($sformatf("CPE_IM reads %h after a CPE_RE read cut at phase %0d, %0d ns, expected %h (read carried out %0d times)",
+                         value, phase, 1 + 5 * step, expected, cpe_reads - reads_before));
+        end
+        carried_out += cpe_reads - reads_before;
+        trials++;
+
+        // fresh pair
+        expect_reg(ADDR_STATUS, 16'h0000);
+        expect_reg(ADDR_CPE_RE, new_re);
+        expect_reg(ADDR_CPE_IM, new_im);
+      end
+    end
+    $display("INFO register reset in a CPE_RE read: %0d of %0d reads carried out", carried_out, trials);
+    if (carried_out == 0 || carried_out == trials) begin
+      fail("CPE_RE reset sweep did not cover both outcomes");
     end
 
     // BOTH RESETS TOGETHER
