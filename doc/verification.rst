@@ -265,6 +265,8 @@ Weak points of these checks:
 - A register reset inside a CPE_RE transfer (design review E1) is tested only in the
   register file's unit bench, which drives the capture input directly, not in the
   top-level bench.
+  Of its checks, the one that the core carries the read out at most once has not been
+  seen to fail, since no wrong copy that repeats the read was tried.
 
 Open points
 -----------
