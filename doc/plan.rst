@@ -306,9 +306,9 @@ The modes are ``func`` and ``shift``. In shift, test_mode and scan_en are 1 by c
 analysis, both clocks carry the 25 MHz shift clock, and each domain has its own chains
 (eight on core_clk, one on reg_clk). test_mode takes the resets straight from the ports,
 past the synchronizers. Every flip-flop is a scan flip-flop. The clock gates are
-sg13g2_slgcp_1 behind ``pnce_clock_gate``, with the test enable on scan_en, one for each lane
-and for the accumulators, the solver, the reciprocal, the intake, the output stage and the
-register file.
+sg13g2_slgcp_1 behind ``pnce_clock_gate``, with the test enable on scan_en: one for each lane
+and for the solver, the reciprocal, the intake, the output stage and the register file, and
+the finer groups of the power plan (Power, Clock gating).
 
 core_rst_n and reg_rst_n are asserted asynchronously and released through
 ``pnce_reset_sync``. Each reset clears only its own domain and its own half of the register
@@ -360,6 +360,9 @@ fixes.
 - Tones enter on the west edge, results leave on the east, and the register port, scan and
   BIST pins sit on the south edge, with core_clk and core_rst_n at its west corner. Signals
   route on Metal1 to Metal5.
+- Spare cell groups stand in the band, the south channel, the east column and the west
+  margin, and a strip beside the register file is kept free for a later ECO (Power, Spare
+  cells).
 
 Clock tree and broadcast registers
 ----------------------------------
@@ -367,7 +370,8 @@ Clock tree and broadcast registers
 The clock enters at the south-west corner. A placed trunk runs from the root at the west
 end of the south channel, north past the south row's west end to the middle of the band,
 and branches east and west along the band on Metal4 and Metal5 with double width and
-spacing. Leaf clusters hold at most 8 sinks (the Liberty fanout limit). The budget is
+spacing. Leaf clusters hold at most 8 sinks (the Liberty fanout limit), and the tree's leaf
+and inner buffers are buf_8 (Power, Clock tree sizing). The budget is
 1.2 ns to the trunk taps and 1.2 ns from there through gates and leaves, within the 2.7 ns
 insertion limit at the slow corner. Skew is held to 0.6 ns over every register and SRAM
 clock pin of core_clk, and the boundary registers form a skew group within 0.3 ns of their
@@ -377,6 +381,161 @@ The coefficient set in use (J1, Jm, c0), the pass select and the P4 hold are bro
 registers. Each is kept in ``pnce_pkg::COPIES`` copies, kept apart through synthesis and
 placed by their loads, so that no copy drives more than 32 leaf pins counted through
 buffers. A script checks this on the routed design.
+
+Power
+-----
+
+Release 1.2 draws 81.0 mW at the typical corner on the workload (run r15, the activity of
+the bench run ``test=workload,seed=1``). Revision B brings that to 70.0 mW or less at the
+same function, frequency, outline and limits. The run record "Power and area of release
+1.2" splits r15's figure by class, unit and clock level. It is the evidence for each
+change below, and we make no change that it does not support.
+
+=================================== ======== =============================================
+class (r15)                         mW       of which
+=================================== ======== =============================================
+clock network                       30.0     leaf buffers 13.2, other tree buffers 4.9,
+                                             clock net switching 10.4
+registers                           26.2     18.7 at the clock pin alone
+combinational                       21.2
+SRAMs                               3.7
+=================================== ======== =============================================
+
+About 60% of the power follows the clock. The plan therefore stops the clock where
+registers hold, and drives the remaining clock with cells sized for their loads.
+
+=================================== ============ ================================================
+change                              saving (mW)  evidence (r15)
+=================================== ============ ================================================
+finer clock gating                  10 to 15     2,620 flops hold through a multiplexer, most
+                                                 on an enable below 20% duty
+leaf and inner tree buffers buf_8   9 to 10      leaves swapped to buf_8 in place: 7.5 mW,
+                                                 typical clock-pin slew 125 ps, skew 0.460 ns
+tie cells shared                    area         4,852 ties, each driving one pin
+SRAM pin buffers where needed       area         at most 53 of 538 needed on bypass
+operand isolation                   not made     the lanes are enabled 92 to 97% of cycles
+=================================== ============ ================================================
+
+Clock gating
+~~~~~~~~~~~~
+
+Registers with one enable are grouped behind a ``pnce_clock_gate`` (sg13g2_slgcp_1 with
+the test enable on scan_en) and load on every gated edge, so their hold multiplexers go
+away. The rules are these.
+
+- The enable is a signal that the design already has: a stage valid, a phase decode, the
+  pass select or a write strobe. No state is added for a gate.
+- Every gate is clocked from core_clk or reg_clk directly. The clock tree copies and
+  balances gates whose clock is the port clock, and it does not handle a gate behind
+  another gate. Where a group sat behind a unit gate (the accumulators), its new gate
+  takes the AND of both enables.
+- A gate's enable covers every capture of its registers, so each gated register holds the
+  value that release 1.2's register holds, in every cycle. This is shown by a proof of the
+  unit's release 1.2 version against the gated one, with the gate modelled as an enable,
+  where the unit is small enough (output stage, register file, BIST port stage), and
+  otherwise by a shadow copy of release 1.2's register beside the gated one in the bench
+  that runs the unit, compared every cycle. The release bench passes on every change.
+- A group below about 16 flops, or with an enable above about 50% duty, keeps its
+  multiplexer, since its gate and tree branch cost more than they save.
+
+================================================= ======= ====== ==============================
+registers                                         flops   duty   enable
+================================================= ======= ====== ==============================
+array lines y, h, d and pilot                     291     0.19   active in phase 2
+p_line                                            96      0.19   p_write
+x_line                                            45      0.19   active in phase 3
+channel pass stages (u_line, inv_x, inv_h,        about   0.10   channel pass, one gate per
+hn_line, pre, channel_din, out_power, step,       600            phase
+weight, x1, z_value, equalized)
+sol_wide_re                                       32      0.05   solve pass
+accumulator words g11 to b3                       520     0.12   acc_enable and the word's
+                                                                 clear or add
+broadcast coefficients j1, jm, c0 and c0pow       208     0.001  solving and solve_done
+output skid                                       49      0.0001 skid load
+BIST port stage (except the sampled bist_en)      about   0      the sampled bist_en and its
+                                                  186            later stages
+register file words and handshake holds           about   0.003  write and transfer strobes
+                                                  200
+================================================= ======= ====== ==============================
+
+Duties are r15's on the workload. The r15 record estimates 15.3 mW for every group below
+50% duty, on sign-off's energy per clock cycle, and 10.8 mW on the Liberty clock tables.
+The hold cells removed are about 3,800 cells and 36,000 um2 at most.
+
+Clock tree sizing
+~~~~~~~~~~~~~~~~~
+
+The tree builder chose buf_16 for 870 leaves that drive 6.2 clock pins over 118 um of wire
+on average, and for 258 inner buffers. Its buffer list becomes buf_8 alone, so leaves and
+inner levels are buf_8. Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
+cut slow insertion from 2.464 to 2.416 ns and skew from 0.505 to 0.460 ns, and raised the
+worst typical clock-pin slew from 97 to 125 ps (limit 150). buf_4 would save 4 mW more, but
+its typical slew of 193 ps breaks the limit. The trunk, the taps and the strip feeds keep
+buf_16 because they drive the long wide wires, and they are 1.4 mW together. The balance
+step (one buf_4 per 0.14 ns) is kept. Insertion, skew and the port-register window must
+stay within their limits and no thinner than release 1.2's margins (2.464 ns, 0.505 ns,
+0.252 ns at the slow corner).
+
+Tie cells and SRAM pin buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every flop has a reset pin in this kit, so each flop without a reset ties RESET_B high.
+Synthesis gives one tie per pin (4,861), and r15 still had 4,852, of which 4,389 on
+RESET_B and 448 on SRAM bit masks. After global placement the ties are shared: loads are
+grouped by place into groups of at most 8 (the Liberty fanout limit) within 50 um, and
+each group keeps one tie at its centre. r15's placement gives about 730 ties, 30,000 um2
+less.
+
+The placement stage put a buffer beside every SRAM signal pin whose driver or farthest load
+stood over 100 um away (538 in r15). Bypassing all of them at once on r15's placement left
+at most 53 pins over the slow corner's pin limits (0.595 ns, 64 fF) or failing setup. The
+reach is raised to the distance at which the wire alone would take about half of the
+pin's capacitance limit, and the rest is left to repair_design.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells let a later change be made in metal alone. Groups of spare gates (NAND2, NOR2,
+inverter, MUX2, XOR2, buffer) and spare scan flops make up 1 to 2% of the cell area. They
+are spread by the data flow, so that every unit has a group within about 150 um: in the
+band between the macro rows, in the south channel beside the register file and the port,
+in the east column with the slicer and the output stage, and in the west margin beside the
+intake. A floorplan step finds these regions from the macro and core boxes, places the
+groups on row sites and fixes them, so that the starting utilization counts them and later
+steps leave them alone. Their inputs are tied low within the group, the flops' RESET_B
+high, and their outputs are open. Names begin with ``spare_`` and carry the region.
+
+The spare flops have their clock pin tied low and stay out of the scan chains. A clocked
+spare would load a leaf and burn clock power for no function, and the ECO that uses one
+connects it to its nearest leaf and chain. The project's floorplan and scan check exempts
+exactly the cells named ``spare_*`` whose clock pin is tied, and still fails any other
+flop outside the chains. The integration notes list the groups for the next ECO.
+
+ECO 1 found no free site near the register file for its 48 scan flops. A strip of about
+60 um beside the register file's placed centre is therefore kept free of logic through
+placement and left to fill, which an ECO removes.
+
+Starting utilization
+~~~~~~~~~~~~~~~~~~~~
+
+The outline stays fixed (core 1,777.92 x 1,118.88 um, 1.989 mm2). The floorplan counts the
+synthesized netlist with one tie per pin, as in release 1.2, since ties can only be shared
+once their loads are placed.
+
+=================================================== ============ ===========
+step                                                area um2     utilization
+=================================================== ============ ===========
+release 1.2 RTL, folded (rb0 floorplan)             735,585      54.05%
+hold cells removed by gating, at most               -36,000      -1.81
+new gates                                           +600         +0.03
+spare cells at 1 to 2% of the cell area             +9,000 to    +0.45 to
+                                                    +18,000      +0.91
+revision B                                                       53.2 to 53.7%
+=================================================== ============ ===========
+
+The target is 54% within 0.5. With the spare share at 2% the figure reaches the band only
+if gating removes less than about 30,000 um2. If it still falls outside, the outline
+stays, the miss is listed with its figure, and no cell is added to reach a size.
 
 Power grid
 ----------
