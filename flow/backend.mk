@@ -101,6 +101,22 @@ worst-paths: $(OUT)/8_final.odb
 	  grep -E '^(FAIL|PASS)' $(OUT)/logs/worst_paths_$${mode}_$$corner.log || { echo "FAIL worst_paths $$mode $$corner: no verdict"; status=1; }; \
 	done; done; exit $$status
 
+# POWER RECORD
+# After make signoff: sign-off's power split by class, unit and clock level, and
+# the clock gates' duties and the hold multiplexers on the workload.
+SIGNOFF_DIR := build/signoff/pnce
+POWER_DIR := $(OUT)/reports/power
+TYPICAL_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+power-record: $(OUT)/8_final.odb
+	@mkdir -p $(POWER_DIR)
+	BREAKDOWN_SIGNOFF=$(SIGNOFF_DIR) BREAKDOWN_BASE=$(OUT) BREAKDOWN_OUT=$(POWER_DIR) \
+	  $(BACKEND_OPENROAD) scripts/power_breakdown.tcl > $(OUT)/logs/power_breakdown.log 2>&1 || \
+	  { tail -n 5 $(OUT)/logs/power_breakdown.log; exit 1; }
+	python3 scripts/enable_groups.py --netlist $(OUT)/8_final.v --liberty $(TYPICAL_LIB) \
+	  $(foreach lib,$(wildcard $(SIGNOFF_DIR)/power/macro*.lib),--macro-liberty $(lib)) \
+	  --activity $(SIGNOFF_DIR)/activity/activity.tcl --power $(SIGNOFF_DIR)/power/instances.tsv \
+	  --period 7.272 --out $(POWER_DIR)/enable_groups
+
 scan-shift: $(OUT)/8_final.odb
 	scripts/run_scan_shift.sh $(OUT)/8_final.v $(OUT)/scan_shift
 
