@@ -98,3 +98,15 @@ built = "build/pnce/pnce_slow.lib"
 [[rebuilt]]
 committed = "views/pnce_fast.lib"
 built = "build/pnce/pnce_fast.lib"
+
+# REVISION B GOALS
+# Release 1.2 drew 81.0 mW and took 939,322 um2 of cells (run r15). Revision B must
+# draw 70 mW or less at the same frequency, function and outline, with its spare
+# cells paid for by the ties, buffers and hold multiplexers that it removes.
+[[goal]]
+figure = "power_mw"
+max = 70.0
+
+[[goal]]
+figure = "cell_area_um2"
+max = 939322
