@@ -311,3 +311,178 @@ on the layout.
        between the macro rows, and the clock check and sign-off's clocks check hold the
        result
      - clock check on the ECO database, sign-off clocks and slack
+
+Revision B review
+-----------------
+
+The revision B power plan (Power, with the floorplan and clock changes) went to one
+reviewer who had no part in it, with the requirements, the plan, r15's power record, the
+RTL and the flow scripts. The plan was corrected for every row before it was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B-R1
+     - ``equalized`` (``output_din``, 32 flops) is put in the channel-pass row with "one gate per
+       phase", so it goes behind the phase 2 channel gate. In release 1.2 it also loads in P1
+       phase 0 (``pass == PASS_P1 && phase == 3'd0``, rtl/pnce_mac_array.sv), and the r15
+       record gives it that two-term enable at 0.146 duty, not 0.098. During P1 the phase 2
+       gate stays closed, so ``equalized`` keeps the last P4 value of the previous symbol. The
+       slicer reads ``slice_re``/``slice_im`` from it, so every data tone of P1 is decided from
+       one stale E and written to the decision bank.
+     - high
+     - ``equalized`` has a gate of its own with the two-term enable (Power, Clock gating
+       table)
+     - The shadow copy of ``equalized`` in the array's unit bench, compared every cycle, and
+       the bit-exact ``test=workload`` run.
+   * - B-R2
+     - A spare flop with CLK tied low stops the flow and fails sign-off. (1) ``stitch_scan_chains``
+       in flow/global_place.tcl runs on every cell with SCE and SCD, and ``flop_clock_port``
+       returns nothing for a tie net, so it raises ``scan flop spare_... has no clock from
+       core_clk or reg_clk``. (2) The same stage fails on any ``check_setup`` line. A two-flop
+       netlist timed with the installed OpenSTA (``sg13g2_sdfrbpq_1`` with CLK on
+       ``sg13g2_tielo``, Q open) reports "There is 1 unclocked register/latch pin", so the
+       stage stops and sign-off ``constrained`` (check_setup clean) fails too. The plan only
+       exempts the project's floorplan and scan check.
+     - high
+     - The spare flops are clocked from core_clk and stitched into their region's chain,
+       and their clock power is counted (Power, Spare cells). The spare gates are tried
+       against structure, equiv and rtl on the first placed and routed databases
+     - The CI flow through global placement with the spare step in place, and
+       ``signoff run --early`` with ``--only structure,equiv,constrained`` on the first
+       placed database.
+   * - B-R3
+     - The BIST port stage is gated on "the sampled bist_en and its later stages" except
+       ``bist_sampled.en``. Take core_rst_n low for 4 cycles, then drive bist_en, bist_sel = 2,
+       bist_men, bist_wen, bist_addr = 16 and bist_wdata = W in one cycle t. The gate enable in
+       cycle t is ``bist_sampled.en``, still 0, so ``bist_sampled.sel/addr/wdata/men/wen/ren``
+       keep their old values. ``bist_waiting`` and ``bist_access`` then carry en = 1 with those
+       stale fields. The write to channel bank 0 is lost, or a stale access is repeated on a
+       stale macro. The interface says that such an access is carried out. A register-level
+       proof against release 1.2 cannot pass either, because the gated registers hold while
+       release 1.2's follow the pins. ``bist_sampled`` is also a boundary register in the port
+       window, which had 48 ps left at the slow corner in r15 (0.252 of 0.3 ns).
+     - medium
+     - ``bist_sampled`` stays free-running. The waiting and access stages are gated on the
+       en of any of the three stages, and the unit is shown on its outputs
+     - A bench case with bist_en, bist_men and bist_wen rising in one cycle under core reset,
+       read back on bist_rdata, and the clock check's port window at each corner.
+   * - B-R4
+     - The register file row gives "write and transfer strobes" as the enable. Three of its
+       words also load without any write. ``symbols`` (16 flops) counts on ``symbol_done``,
+       ``frame_errors`` (16) on ``frame_error``, and ``cpe_re``/``cpe_im`` (32) on
+       ``s2_done`` (rtl/pnce_regs.sv). The r15 record lists those terms. On a write-strobe
+       gate, SYMBOLS still reads 0 after ten symbols, and CPE_RE keeps its reset value.
+     - medium
+     - Each register file word keeps its own load term (write, symbol_done, frame_error,
+       s2_done) with !initializing in its enable
+     - The proof of the register file against release 1.2, and the ``test=registers`` and
+       ``test=framing`` runs.
+   * - B-R5
+     - The starting utilization table does not add up. Its rows give
+       54.05 - 1.81 + 0.03 + (0.45 to 0.91) = 52.7 to 53.2%, not 53.2 to 53.7%. Taking 1 to 2%
+       of the counted cell area (735,585 um2) gives 7,400 to 14,700 um2, not 9,000 to 18,000.
+       The groups in the plan's own table remove about 28,100 um2 of hold cells in r15's
+       netlist, not 36,000 (34,900 if the 22 solver words that the 16-flop rule admits are
+       gated). About 31 new gates add about 960 um2. That gives 1,075,239 - 28,100 + 960 +
+       7,400 to 14,700 over 1,989,280 um2, or 53.1 to 53.4%. scripts/check_floorplan.tcl
+       fails outside 53.5 to 54.5%.
+     - medium
+     - Table corrected to 53.1 to 53.4%. The outline stays, the spare share is not sized to
+       reach the band, and the miss is listed with its figure
+     - check_floorplan.tcl and the floorplan report on the first revision B floorplan.
+   * - B-R6
+     - The plan keeps the strip feeds at buf_16. flow/cts.tcl creates each strip sibling from
+       the leaf's own master (``[$leaf getMaster]``), so a buf_8-only buffer list makes the
+       feeds buf_8 as well. The leaf-swap experiment swapped 876 leaves and left the 17 strip
+       feeds at buf_16, so it does not cover this. r15's feeds drive 0.124 pF of detour wire on
+       average (11,910 um, 2.10 pF over 17). At the slow corner (Liberty, lumped), a buf_8 feed
+       followed by the buf_8 strip buffer arrives 58, 92 and 128 ps later than a buf_16 feed at
+       0.124, 0.2 and 0.3 pF. The strip registers include the BIST boundary registers, and the
+       port window had 48 ps of margin in r15.
+     - medium
+     - The strip feeds are named buf_16 in the tree script, not taken from their leaf
+     - check_clock.tcl at slow and fast (insertion, skew, port window), and the CTS strip
+       report.
+   * - B-R7
+     - cts.tcl gives each tap region one buf_8 gate feed. r15 had 8 gates in 35 copies (4.4 per
+       gate) on 8 feeds. The plan adds about 28 core_clk gates (array lines, p_line, x_line,
+       five channel phases plus ``equalized``, ``sol_wide_re``, eight accumulator words,
+       coefficients, skid, BIST and about six register file words). Most of them span the band,
+       so there are about 150 gate copies, or about 19 per feed against the fanout limit of 8.
+       The FANOUT LIMIT step then adds a buf_8 split level on every gated path only, and the
+       balance step moves the taps up to the 2.4 ns ceiling to follow. Insertion cannot then
+       stay at or below release 1.2's 2.464 ns, as the plan asks. The always-on gate copies and
+       splits (about 3.35 and 34 uW each in r15) add about 1 mW that the saving does not count.
+     - medium
+     - One gate feed per group of at most eight gate copies, placed among them, and the
+       copies and feeds counted in the power estimate
+     - The cts_gates, cts_balance and latency reports of the first revision B clock tree, and
+       check_clock.tcl insertion at slow.
+   * - B-R8
+     - The plan says the tree copies and balances every gate on a port clock. cts.tcl copies
+       gates and adds drivers only for core_clk sinks, and the balance loop leaves out gates
+       whose CLK is on reg_clk. The register row includes ``u_regs.reg_rdata`` (16 of the 41
+       reg_clk boundary registers, enable duty 0.0031). Gating it puts an unbalanced
+       ``sg13g2_slgcp_1`` (0.19 to 0.39 ns at slow for 0.01 to 0.06 pF) and a tree root
+       behind these output registers only. check_clock.tcl holds reg_clk boundary registers
+       within 0.3 ns of their mean as well.
+     - low
+     - reg_clk registers stay ungated, and the plan says that only core_clk gates are
+       added
+     - check_clock.tcl at each corner, reg_clk boundary offset.
+   * - B-R9
+     - The modes paragraph drops the accumulators' unit gate, and the table moves the eight
+       words to their own gates. ``u_acc_gate`` also clocks ``acc_in_re``/``acc_in_im``
+       (132 flops), the ``add_*`` flags, ``g13_lane`` and ``b1_lane``. On core_clk these
+       capture lane results through S1, P2, S2 and P4. That costs about 0.5 mW of clock power
+       (142 x 0.0433 pJ x 137.5 MHz x 0.57) plus data toggles, and it breaks the plan's own
+       rule that each register keeps release 1.2's value in every cycle.
+     - low
+     - ``u_acc_gate`` stays for the accumulators' input and add stages, and the word gates
+       AND acc_enable
+     - The accumulator shadow copies in the array's unit bench, and the power check.
+   * - B-R10
+     - The new gates of registers with an asynchronous reset leave out ``in_reset``, which the
+       release adds to its solver and reciprocal gates so that "a simulation starting with the
+       reset already low still gives them an edge in reset" (rtl/pnce_sequencer.sv). These are
+       the coefficient copies (reset c0 = 4096, relied on by P1 after a core reset),
+       ``c0pow``, ``cpe_re`` (ONE_Q14), ``symbols``, ``frame_errors`` and the skid. With the
+       installed Verilator 5.046 and random initialization, an ``always_ff`` with an
+       asynchronous reset whose clock never rises while the reset is held from time zero keeps
+       a random value (0110 and 1010 for seeds 1 and 2, reset value 0101).
+       tb/unit/output_tb.sv starts that way.
+     - low
+     - Every new gate whose registers have a reset ORs in_reset into its enable
+     - The unit benches that start in reset (output, solver) with the gates in place, and
+       gatesim from random starts.
+   * - B-R11
+     - Power arithmetic. The gating estimate for the plan's groups (14.3 mW on sign-off's
+       basis, 10.0 on Liberty's, plus at most 1.8 for BIST) contains 6.7 mW of buf_16 leaf
+       share. The 7.5 mW leaf-swap saving was measured with every leaf clocked. About 2,150
+       gated flops share roughly 2.7 mW of that overlap. The table also claims 9 to 10 mW for
+       sizing where 7.5 is measured. About 1 mW of new gate copies and splits is not counted
+       (B-R7). The goal still holds: about 81 - (11.3 + 7.5 - 2.7 - 1.0) = 66 mW on the
+       Liberty basis, or 61 mW on sign-off's.
+     - low
+     - One combined estimate of about 61 to 66 mW, with the inner-level saving marked as
+       unmeasured
+     - Sign-off power on the first revision B run, split by scripts/power_breakdown.tcl.
+   * - B-R12
+     - The SRAM pin-buffer reach is set from "the pin's capacitance limit". Only A_DOUT has
+       one (max_capacitance 0.064 pF). The inputs (A_DIN, A_ADDR, enables, BIST pins) carry
+       only max_transition 0.5952 ns, and 469 of the 538 pin buffers sit at inputs, so the
+       rule gives them no reach. The rest is left to repair_design, whose far drivers in r07
+       met the limit on estimates but routed to 0.63 and 0.70 ns at A_DIN[11] and
+       A_BIST_DIN[44].
+     - low
+     - One reach of about 200 um for both directions, and SRAM input transition checked at
+       the slow corner on the routed design
+     - The place-stage report of SRAM pin slew and load at slow, and the routed
+       ``electrical`` check.

@@ -307,8 +307,8 @@ analysis, both clocks carry the 25 MHz shift clock, and each domain has its own 
 (eight on core_clk, one on reg_clk). test_mode takes the resets straight from the ports,
 past the synchronizers. Every flip-flop is a scan flip-flop. The clock gates are
 sg13g2_slgcp_1 behind ``pnce_clock_gate``, with the test enable on scan_en: one for each lane
-and for the solver, the reciprocal, the intake, the output stage and the register file, and
-the finer groups of the power plan (Power, Clock gating).
+and for the accumulators, the solver, the reciprocal, the intake, the output stage and the
+register file, and the finer groups of the power plan (Power, Clock gating).
 
 core_rst_n and reg_rst_n are asserted asynchronously and released through
 ``pnce_reset_sync``. Each reset clears only its own domain and its own half of the register
@@ -407,14 +407,20 @@ registers hold, and drives the remaining clock with cells sized for their loads.
 =================================== ============ ================================================
 change                              saving (mW)  evidence (r15)
 =================================== ============ ================================================
-finer clock gating                  10 to 15     2,620 flops hold through a multiplexer, most
+finer clock gating                  10 to 14     2,620 flops hold through a multiplexer, most
                                                  on an enable below 20% duty
-leaf and inner tree buffers buf_8   9 to 10      leaves swapped to buf_8 in place: 7.5 mW,
-                                                 typical clock-pin slew 125 ps, skew 0.460 ns
+leaf and inner tree buffers buf_8   7.5 and      leaves swapped to buf_8 in place: 7.5 mW,
+                                    inner levels typical clock-pin slew 125 ps, skew 0.460 ns;
+                                    unmeasured   inner levels not measured
 tie cells shared                    area         4,852 ties, each driving one pin
 SRAM pin buffers where needed       area         at most 53 of 538 needed on bypass
 operand isolation                   not made     the lanes are enabled 92 to 97% of cycles
 =================================== ============ ================================================
+
+The two savings overlap, because the gating estimate counts each flop's share of a buf_16
+leaf that sizing then shrinks (about 2.7 mW), and the new gate copies and their feeds cost
+about 1 mW. Taken together the plan gives about 66 mW on the Liberty clock tables and 61 mW
+on sign-off's energy per clock cycle, against the 70 mW goal.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -425,10 +431,15 @@ away. The rules are these.
 
 - The enable is a signal that the design already has: a stage valid, a phase decode, the
   pass select or a write strobe. No state is added for a gate.
-- Every gate is clocked from core_clk or reg_clk directly. The clock tree copies and
-  balances gates whose clock is the port clock, and it does not handle a gate behind
-  another gate. Where a group sat behind a unit gate (the accumulators), its new gate
-  takes the AND of both enables.
+- Every new gate is clocked from core_clk directly. The clock tree copies and balances
+  core_clk gates, and it does not handle a gate behind another gate or a gate on reg_clk,
+  so the reg_clk registers (the port's boundary registers among them) stay ungated. Where
+  a group sat behind a unit gate, its new gate takes the AND of both enables. The unit
+  gate stays for its other registers (the accumulators' input and add stages keep
+  ``u_acc_gate``).
+- A group whose registers have an asynchronous reset ORs ``in_reset`` into its enable, as
+  the solver and reciprocal gates do, so that a reset held from power-up still gives them
+  an edge.
 - A gate's enable covers every capture of its registers, so each gated register holds the
   value that release 1.2's register holds, in every cycle. This is shown by a proof of the
   unit's release 1.2 version against the gated one, with the gate modelled as an enable,
@@ -445,18 +456,25 @@ array lines y, h, d and pilot                     291     0.19   active in phase
 p_line                                            96      0.19   p_write
 x_line                                            45      0.19   active in phase 3
 channel pass stages (u_line, inv_x, inv_h,        about   0.10   channel pass, one gate per
-hn_line, pre, channel_din, out_power, step,       600            phase
-weight, x1, z_value, equalized)
+hn_line, pre, channel_din, out_power, step,       570            phase
+weight, x1, z_value)
+equalized                                         32      0.15   channel pass in phase 2, or
+                                                                 P1 in phase 0
 sol_wide_re                                       32      0.05   solve pass
 accumulator words g11 to b3                       520     0.12   acc_enable and the word's
                                                                  clear or add
 broadcast coefficients j1, jm, c0 and c0pow       208     0.001  solving and solve_done
 output skid                                       49      0.0001 skid load
-BIST port stage (except the sampled bist_en)      about   0      the sampled bist_en and its
-                                                  186            later stages
-register file words and handshake holds           about   0.003  write and transfer strobes
-                                                  200
+BIST port stage, waiting and access stages        126     0      en of any of the three stages
+register file core words                          about   0.003  each word's own load term
+                                                  150            (write, symbol_done,
+                                                                 frame_error, s2_done), with
+                                                                 !initializing
 ================================================= ======= ====== ==============================
+
+The BIST port stage's first register (``bist_sampled``) keeps sampling every cycle, because
+an access can start in the very cycle in which bist_en rises. The solver's words stay on the
+solver gate, which is already off 95% of the time.
 
 Duties are r15's on the workload. The r15 record estimates 15.3 mW for every group below
 50% duty, on sign-off's energy per clock cycle, and 10.8 mW on the Liberty clock tables.
@@ -467,7 +485,10 @@ Clock tree sizing
 
 The tree builder chose buf_16 for 870 leaves that drive 6.2 clock pins over 118 um of wire
 on average, and for 258 inner buffers. Its buffer list becomes buf_8 alone, so leaves and
-inner levels are buf_8. Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
+inner levels are buf_8. The strip feeds, which drive the detour wire around the south
+macro row (0.12 pF on average in r15), are named buf_16 in the script rather than taken
+from their leaf. Each tap's gate copies get one feed per group of at most eight, placed
+among them, so that the new gates do not add a split level below the feeds. Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
 cut slow insertion from 2.464 to 2.416 ns and skew from 0.505 to 0.460 ns, and raised the
 worst typical clock-pin slew from 97 to 125 ps (limit 150). buf_4 would save 4 mW more, but
 its typical slew of 193 ps breaks the limit. The trunk, the taps and the strip feeds keep
@@ -488,9 +509,10 @@ less.
 
 The placement stage put a buffer beside every SRAM signal pin whose driver or farthest load
 stood over 100 um away (538 in r15). Bypassing all of them at once on r15's placement left
-at most 53 pins over the slow corner's pin limits (0.595 ns, 64 fF) or failing setup. The
-reach is raised to the distance at which the wire alone would take about half of the
-pin's capacitance limit, and the rest is left to repair_design.
+at most 53 pins over the slow corner's pin limits (0.595 ns transition on every pin, 64 fF
+on A_DOUT) or failing setup. One reach of about 200 um serves both directions, which is
+half of 64 fF at r15's 0.16 fF per um of routed wire. Inputs have no capacitance limit,
+so their transition is checked at the slow corner on the routed design.
 
 Spare cells
 ~~~~~~~~~~~
@@ -505,11 +527,11 @@ groups on row sites and fixes them, so that the starting utilization counts them
 steps leave them alone. Their inputs are tied low within the group, the flops' RESET_B
 high, and their outputs are open. Names begin with ``spare_`` and carry the region.
 
-The spare flops have their clock pin tied low and stay out of the scan chains. A clocked
-spare would load a leaf and burn clock power for no function, and the ECO that uses one
-connects it to its nearest leaf and chain. The project's floorplan and scan check exempts
-exactly the cells named ``spare_*`` whose clock pin is tied, and still fails any other
-flop outside the chains. The integration notes list the groups for the next ECO.
+The spare flops are clocked from core_clk and stitched into their region's scan chain like
+any other flop. A flop with its clock pin tied would be an unclocked register pin, which
+the flow's constraint check and sign-off's both fail. Each costs about 6 uW of clock
+power, which the power figure counts. The integration notes list the groups for the next
+ECO.
 
 ECO 1 found no free site near the register file for its 48 scan flops. A strip of about
 60 um beside the register file's placed centre is therefore kept free of logic through
@@ -526,15 +548,16 @@ once their loads are placed.
 step                                                area um2     utilization
 =================================================== ============ ===========
 release 1.2 RTL, folded (rb0 floorplan)             735,585      54.05%
-hold cells removed by gating, at most               -36,000      -1.81
-new gates                                           +600         +0.03
-spare cells at 1 to 2% of the cell area             +9,000 to    +0.45 to
-                                                    +18,000      +0.91
-revision B                                                       53.2 to 53.7%
+hold cells removed by the gated groups (r15)        about        -1.41
+                                                    -28,100
+new gates                                           +1,000       +0.05
+spare cells at 1 to 2% of the cell area             +7,400 to    +0.37 to
+                                                    +14,700      +0.74
+revision B                                                       53.1 to 53.4%
 =================================================== ============ ===========
 
-The target is 54% within 0.5. With the spare share at 2% the figure reaches the band only
-if gating removes less than about 30,000 um2. If it still falls outside, the outline
+The target is 54% within 0.5, so even with the spare share at 2% the figure falls about
+0.1 to 0.4 points short, unless gating removes less than about 26,300 um2. The outline
 stays, the miss is listed with its figure, and no cell is added to reach a size.
 
 Power grid
