@@ -391,6 +391,8 @@ module pnce
     .clk           (core_clk),
     .lane_clk      (lane_clk),
     .acc_clk       (acc_clk),
+    .acc_enable    (acc_enable),
+    .scan_en       (scan_en),
     .rst_n         (core_rst_sync_n),
     .pass_copy     (pass_copy),
     .phase         (phase),

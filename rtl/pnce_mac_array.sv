@@ -5,6 +5,8 @@ module pnce_mac_array
   input  logic                   clk,
   input  logic                   lane_clk [LANES],
   input  logic                   acc_clk,
+  input  logic                   acc_enable,        // enable of acc_clk's gate
+  input  logic                   scan_en,
   input  logic                   rst_n,
 
   // schedule
@@ -326,30 +328,46 @@ module pnce_mac_array
   complex_t    p_line [3];         // P of the latest tones
   logic [15:0] x1_mant;            // 1/abs(X)^2 mantissa and shift
   logic [5:0]  x1_shift;
+  logic        tone_line_enable;
+  logic        point_line_enable;
+  logic        tone_line_clk;
+  logic        point_line_clk;
 
-  always_ff @(posedge clk) begin
-    if (active && phase == 3'd2) begin
-      y_line[0] <= tone_read;
-      h_line[0] <= channel_read;
-      d_line[0] <= decision_dout;
-      pilot_line <= {pilot_line[9:0], decision_dout[12]};
-      for (int i = 1; i < 5; i++) begin
-        y_line[i] <= y_line[i-1];
-      end
-      for (int i = 1; i < 3; i++) begin
-        h_line[i] <= h_line[i-1];
-      end
-      d_line[1] <= d_line[0];
+  assign tone_line_enable = active && phase == 3'd2;
+  assign point_line_enable = active && phase == 3'd3;
+
+  pnce_clock_gate u_tone_line_gate (
+    .clk    (clk),
+    .enable (tone_line_enable),
+    .scan_en(scan_en),
+    .gclk   (tone_line_clk)
+  );
+
+  pnce_clock_gate u_point_line_gate (
+    .clk    (clk),
+    .enable (point_line_enable),
+    .scan_en(scan_en),
+    .gclk   (point_line_clk)
+  );
+
+  always_ff @(posedge tone_line_clk) begin
+    y_line[0] <= tone_read;
+    h_line[0] <= channel_read;
+    d_line[0] <= decision_dout;
+    pilot_line <= {pilot_line[9:0], decision_dout[12]};
+    for (int i = 1; i < 5; i++) begin
+      y_line[i] <= y_line[i-1];
     end
-    if (active && phase == 3'd3) begin
-      x_line[0] <= {point_re, point_im};
-      x_line[1] <= x_line[0];
-      x_line[2] <= x_line[1];
+    for (int i = 1; i < 3; i++) begin
+      h_line[i] <= h_line[i-1];
     end
-    if (channel_pass && phase == 3'd4) begin
-      x1_mant <= recip_mant;
-      x1_shift <= recip_shift;
-    end
+    d_line[1] <= d_line[0];
+  end
+
+  always_ff @(posedge point_line_clk) begin
+    x_line[0] <= {point_re, point_im};
+    x_line[1] <= x_line[0];
+    x_line[2] <= x_line[1];
   end
 
   // P LINE
@@ -373,12 +391,19 @@ module pnce_mac_array
     endcase
   end
 
-  always_ff @(posedge clk) begin
-    if (p_write) begin
-      p_line[0] <= p_value;
-      p_line[1] <= p_line[0];
-      p_line[2] <= p_line[1];
-    end
+  logic p_line_clk;
+
+  pnce_clock_gate u_p_line_gate (
+    .clk    (clk),
+    .enable (p_write),
+    .scan_en(scan_en),
+    .gclk   (p_line_clk)
+  );
+
+  always_ff @(posedge p_line_clk) begin
+    p_line[0] <= p_value;
+    p_line[1] <= p_line[0];
+    p_line[2] <= p_line[1];
   end
 
   // CHANNEL PASS REGISTERS
@@ -441,40 +466,68 @@ module pnce_mac_array
   assign hn_next.re = forget(h_old.re, step_re, forget_shift);
   assign hn_next.im = forget(h_old.im, step_im, forget_shift);
 
-  always_ff @(posedge clk) begin
-    if (channel_pass) begin
-      case (phase)
-        3'd0: begin
-          u_line[0] <= lane0_result;
-          u_line[1] <= u_line[0];
-          u_line[2] <= u_line[1];
-          inv_x <= lane1_result;
-          inv_h <= lane1_split;
-        end
-        3'd1: begin
-          step_re <= 17'(estimate.re) - 17'(h_old.re);
-          step_im <= 17'(estimate.im) - 17'(h_old.im);
-          out_power[0] <= lane_narrow[1][1];
-          out_power[1] <= out_power[0];
-          channel_din <= {hn_line[1], recip_fixed};
-        end
-        3'd2: begin
-          pre_re <= 35'(35'(y_pre.re) <<< 13) - 35'(lane_wide[0][0]);
-          pre_im <= 35'(35'(y_pre.im) <<< 13) - 35'(lane_wide[0][1]);
-          hn_line[0] <= hn_next;
-          hn_line[1] <= hn_line[0];
-          equalized <= lane1_result;
-        end
-        3'd3: begin
-          z_value <= z_next;
-        end
-        default: begin
-          weight <= lane1_result;
-        end
-      endcase
-    end else if (pass == PASS_P1 && phase == 3'd0) begin
-      equalized <= lane1_result;
-    end
+  // Channel pass gates, one for each phase of the tone slot
+  logic [4:0] channel_enable;
+  logic       channel_clk [5];
+  logic       equalize_enable;
+  logic       equalize_clk;
+
+  for (genvar p = 0; p < 5; p++) begin : channel_gates
+    assign channel_enable[p] = channel_pass && phase == 3'(p);
+
+    pnce_clock_gate u_gate (
+      .clk    (clk),
+      .enable (channel_enable[p]),
+      .scan_en(scan_en),
+      .gclk   (channel_clk[p])
+    );
+  end
+
+  assign equalize_enable = (channel_pass && phase == 3'd2) || (pass == PASS_P1 && phase == 3'd0);
+
+  pnce_clock_gate u_equalize_gate (
+    .clk    (clk),
+    .enable (equalize_enable),
+    .scan_en(scan_en),
+    .gclk   (equalize_clk)
+  );
+
+  always_ff @(posedge channel_clk[0]) begin
+    u_line[0] <= lane0_result;
+    u_line[1] <= u_line[0];
+    u_line[2] <= u_line[1];
+    inv_x <= lane1_result;
+    inv_h <= lane1_split;
+  end
+
+  always_ff @(posedge channel_clk[1]) begin
+    step_re <= 17'(estimate.re) - 17'(h_old.re);
+    step_im <= 17'(estimate.im) - 17'(h_old.im);
+    out_power[0] <= lane_narrow[1][1];
+    out_power[1] <= out_power[0];
+    channel_din <= {hn_line[1], recip_fixed};
+  end
+
+  always_ff @(posedge channel_clk[2]) begin
+    pre_re <= 35'(35'(y_pre.re) <<< 13) - 35'(lane_wide[0][0]);
+    pre_im <= 35'(35'(y_pre.im) <<< 13) - 35'(lane_wide[0][1]);
+    hn_line[0] <= hn_next;
+    hn_line[1] <= hn_line[0];
+  end
+
+  always_ff @(posedge channel_clk[3]) begin
+    z_value <= z_next;
+  end
+
+  // The phase never passes 4, so weight shares the gate of 1/abs(X)^2.
+  always_ff @(posedge channel_clk[4]) begin
+    weight <= lane1_result;
+    x1_mant <= recip_mant;
+    x1_shift <= recip_shift;
+  end
+
+  always_ff @(posedge equalize_clk) begin
+    equalized <= lane1_result;
   end
 
   assign output_din = {equalized, out_power[1]};
@@ -659,10 +712,17 @@ module pnce_mac_array
   assign sol_res_re = lane_narrow[0][0];
   assign sol_res_im = lane_narrow[0][1];
 
-  always_ff @(posedge clk) begin
-    if (solve_pass) begin
-      sol_wide_re <= lane_wide[0][0];
-    end
+  logic solve_clk;
+
+  pnce_clock_gate u_solve_gate (
+    .clk    (clk),
+    .enable (solve_pass),
+    .scan_en(scan_en),
+    .gclk   (solve_clk)
+  );
+
+  always_ff @(posedge solve_clk) begin
+    sol_wide_re <= lane_wide[0][0];
   end
 
   // ACCUMULATORS
@@ -739,52 +799,78 @@ module pnce_mac_array
     return ACC'(value);
   endfunction
 
-  always_ff @(posedge acc_clk) begin
-    if (acc_clear) begin
-      g11 <= '0;
-      g22 <= '0;
-      g33 <= '0;
-      g12_re <= '0;
-      g12_im <= '0;
-      g13_re <= '0;
-      g13_im <= '0;
-      b1_re <= '0;
-      b1_im <= '0;
-      b2_re <= '0;
-      b2_im <= '0;
-      b3_re <= '0;
-      b3_im <= '0;
-    end else begin
-      if (add_g12) begin
-        g12_re <= g12_re + extend(acc_in_re[0]);
-        g12_im <= g12_im + extend(acc_in_im[0]);
-      end
-      if (add_g13) begin
-        g13_re <= g13_re + extend(acc_in_re[g13_lane]);
-        g13_im <= g13_im + extend(acc_in_im[g13_lane]);
-      end
-      if (add_b1) begin
-        b1_re <= b1_re + extend(acc_in_re[b1_lane]);
-        b1_im <= b1_im + extend(acc_in_im[b1_lane]);
-      end
-      if (add_b2) begin
-        b2_re <= b2_re + extend(acc_in_re[0]);
-        b2_im <= b2_im + extend(acc_in_im[0]);
-      end
-      if (add_b3) begin
-        b3_re <= b3_re + extend(acc_in_re[1]);
-        b3_im <= b3_im + extend(acc_in_im[1]);
-      end
-      if (add_g22) begin
-        g22 <= g22 + extend(acc_in_re[0]);
-      end
-      if (add_g11) begin
-        g11 <= g11 + extend(acc_in_re[0]);
-      end
-      if (add_g33) begin
-        g33 <= g33 + extend(acc_in_re[0]);
-      end
-    end
+  // Each word loads on its own gate, in the cycles of its clear or add while acc_clk
+  // runs. The add flags hold while acc_clk is stopped, so acc_enable stays in every
+  // word's enable.
+  localparam int WORD_G11 = 0;
+  localparam int WORD_G22 = 1;
+  localparam int WORD_G33 = 2;
+  localparam int WORD_G12 = 3;
+  localparam int WORD_G13 = 4;
+  localparam int WORD_B1 = 5;
+  localparam int WORD_B2 = 6;
+  localparam int WORD_B3 = 7;
+  localparam int WORDS = 8;
+
+  logic [WORDS-1:0] word_add;
+  logic [WORDS-1:0] word_enable;
+  logic             word_clk [WORDS];
+
+  assign word_add[WORD_G11] = add_g11;
+  assign word_add[WORD_G22] = add_g22;
+  assign word_add[WORD_G33] = add_g33;
+  assign word_add[WORD_G12] = add_g12;
+  assign word_add[WORD_G13] = add_g13;
+  assign word_add[WORD_B1] = add_b1;
+  assign word_add[WORD_B2] = add_b2;
+  assign word_add[WORD_B3] = add_b3;
+
+  for (genvar w = 0; w < WORDS; w++) begin : word_gates
+    assign word_enable[w] = acc_enable && (acc_clear || word_add[w]);
+
+    pnce_clock_gate u_gate (
+      .clk    (clk),
+      .enable (word_enable[w]),
+      .scan_en(scan_en),
+      .gclk   (word_clk[w])
+    );
+  end
+
+  always_ff @(posedge word_clk[WORD_G11]) begin
+    g11 <= acc_clear ? '0 : g11 + extend(acc_in_re[0]);
+  end
+
+  always_ff @(posedge word_clk[WORD_G22]) begin
+    g22 <= acc_clear ? '0 : g22 + extend(acc_in_re[0]);
+  end
+
+  always_ff @(posedge word_clk[WORD_G33]) begin
+    g33 <= acc_clear ? '0 : g33 + extend(acc_in_re[0]);
+  end
+
+  always_ff @(posedge word_clk[WORD_G12]) begin
+    g12_re <= acc_clear ? '0 : g12_re + extend(acc_in_re[0]);
+    g12_im <= acc_clear ? '0 : g12_im + extend(acc_in_im[0]);
+  end
+
+  always_ff @(posedge word_clk[WORD_G13]) begin
+    g13_re <= acc_clear ? '0 : g13_re + extend(acc_in_re[g13_lane]);
+    g13_im <= acc_clear ? '0 : g13_im + extend(acc_in_im[g13_lane]);
+  end
+
+  always_ff @(posedge word_clk[WORD_B1]) begin
+    b1_re <= acc_clear ? '0 : b1_re + extend(acc_in_re[b1_lane]);
+    b1_im <= acc_clear ? '0 : b1_im + extend(acc_in_im[b1_lane]);
+  end
+
+  always_ff @(posedge word_clk[WORD_B2]) begin
+    b2_re <= acc_clear ? '0 : b2_re + extend(acc_in_re[0]);
+    b2_im <= acc_clear ? '0 : b2_im + extend(acc_in_im[0]);
+  end
+
+  always_ff @(posedge word_clk[WORD_B3]) begin
+    b3_re <= acc_clear ? '0 : b3_re + extend(acc_in_re[1]);
+    b3_im <= acc_clear ? '0 : b3_im + extend(acc_in_im[1]);
   end
 
 endmodule
