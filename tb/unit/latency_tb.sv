@@ -66,6 +66,9 @@ module latency_tb;
     .bist_rdata   (bist_rdata)
   );
 
+  // GATED REGISTERS AGAINST RELEASE 1.2
+  bind pnce_mac_array mac_array_shadow u_shadow (.*);
+
   // MEASUREMENT AT THE MACRO PORTS
   // A tone-bank read of address k starts a count for tone k, and every later channel-bank
   // write of address k outside the initialization pass reads it off.
@@ -175,7 +178,10 @@ module latency_tb;
       $display("FAIL write-back latency varies from %0d to %0d cycles", lowest, highest);
     end else if (highest != expected || highest > 22) begin
       $display("FAIL write-back latency %0d cycles, expected %0d and at most 22", highest, expected);
+    end else if (dut.u_array.u_shadow.checked == 0) begin
+      $display("FAIL the gated registers of the MAC array were never checked");
     end else begin
+      $display("FIGURE shadow_cycles %0d", dut.u_array.u_shadow.checked);
       $display("PASS write-back latency %0d cycles over %0d channel writes", highest, writes);
     end
     $finish;
