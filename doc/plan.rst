@@ -310,6 +310,14 @@ sg13g2_slgcp_1 behind ``pnce_clock_gate``, with the test enable on scan_en, one 
 and for the accumulators, the solver, the reciprocal, the intake, the output stage and the
 register file.
 
+The MAC array holds further gates, for registers that load in few of its cycles. There
+is one each for the tone lines, the point line, the P line, each of the five
+channel-pass phases, equalized and the solver's wide result, and one for each accumulator
+word, which opens when acc_enable is high and the word is cleared or added to. The
+accumulator gate keeps only the lane sums and the add flags. Every gate takes core_clk
+from the port, never a gated clock, because the clock tree copies and balances only gates
+on the port clock.
+
 core_rst_n and reg_rst_n are asserted asynchronously and released through
 ``pnce_reset_sync``. Each reset clears only its own domain and its own half of the register
 handshake. The minimum length of each reset is 4 cycles of its own clock, which covers the

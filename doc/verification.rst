@@ -164,6 +164,46 @@ Each new check was run once against a design that breaks it:
 - upper_ici, on a copy of the solver whose scan drain ends at once: 768 of its 768 beats
   mismatch in test=cases. The generator's own check is shown failing above.
 
+Gated registers of the MAC array
+--------------------------------
+
+The registers of the MAC array that load in few cycles sit behind their own clock gates
+and have no hold multiplexer. The array is too large for an equivalence proof against
+release 1.2, so the write-back latency bench (``tb/unit/run_latency.sh``) binds
+``mac_array_shadow`` into it. At every core_clk edge the shadow computes release 1.2's
+update of each gated register from the array's registers before the edge, with each gate
+written as an enable, and compares the result with the register half a cycle later. There
+is one assertion per gate. Because every cycle starts from the array's own registers, a
+match in every cycle means that the gated registers hold what release 1.2 would hold, from
+any start. The two symbols of the bench check 11,035 cycles, and the bench fails when no
+cycle was checked.
+
+Each assertion was seen to fail on a copy of the RTL with one wrong enable, at its own
+line of ``tb/unit/mac_array_shadow.sv``:
+
+=========================== ============================================ ===========
+gate                        wrong enable                                 assertion
+=========================== ============================================ ===========
+tone lines                  active in phase 1                            tone_line_gate
+point line                  active in phase 2                            point_line_gate
+P line                      active in phase 3 (P1's p_write alone)       p_line_gate
+channel phase 0 to 4        channel pass in the next phase               channel_gate_0 to 4
+equalized                   channel phase 2 without P1 phase 0           equalize_gate
+solver result               S1 alone                                     solve_gate
+each accumulator word       another word's add flag                      g11_gate to b3_gate
+every accumulator word      acc_enable left out                          g11_gate
+=========================== ============================================ ===========
+
+``signoff run signoff/pnce.toml --only design,bench,coverage,mutants -j 4`` on this change
+passes the 16 bench runs at 5,253 cycles per symbol, with 99.65% of lines and 99.12% of
+branches covered, and catches 27 of 30 mutants (90.0%) and 16 of 20 in control logic
+(80.0%). One survivor sits on the gated registers. ``sol_wide_re[1]`` stuck at 0 (18) only
+reaches j0_power, which feeds the fallback test against 2^22 and the reciprocal. The
+reciprocal reads only the 16 bits from the leading one down, and a j0_power under 2^22 gives
+the unit result, so bit 1 never reaches an output. Release 1.2's survivors 90 and 93, wrong
+loads of equalized and x1_mant, were not drawn this time. A wrong enable on their gates
+fails the shadow assertions above.
+
 Mutants
 -------
 
