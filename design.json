@@ -19,6 +19,7 @@
     "rtl/pnce_mac_array.sv",
     "rtl/pnce_solver.sv",
     "rtl/pnce_sequencer.sv",
+    "rtl/pnce_bist_port.sv",
     "rtl/pnce.sv"
   ],
   "inc": [],

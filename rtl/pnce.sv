@@ -173,8 +173,11 @@ module pnce
     .reg_ack        (reg_ack),
     .reg_rdata      (reg_rdata),
     .core_ready_sync(core_ready_sync),
+    .scan_en        (scan_en),
     .core_clk       (regs_clk),
+    .core_free_clk  (core_clk),
     .core_rst_n     (core_rst_sync_n),
+    .initializing   (initializing),
     .core_ready     (core_ready),
     .run            (run),
     .active         (active),
@@ -225,6 +228,9 @@ module pnce
   pnce_output u_output (
     .clk         (output_clk),
     .rst_n       (core_rst_sync_n),
+    .free_clk    (core_clk),
+    .scan_en     (scan_en),
+    .initializing(initializing),
     .push        (out_push),
     .port_busy   (out_push),
     .rd_en       (out_rd_en),
@@ -273,6 +279,7 @@ module pnce
   pnce_sequencer u_sequencer (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .run           (run),
     .boundary      (boundary),
     .busy          (busy),
@@ -534,58 +541,33 @@ module pnce
   assign s2_done = solve_done && (pass_copy[COPIES-1] == PASS_S2);
 
   // BIST BOUNDARY
-  // These registers keep no reset, so that a march can run while core_rst_n holds the
-  // rest of the core domain. An access waits two cycles behind the port stage, as long as
-  // core_rst_n takes through its synchronizer, and is carried out only if the synchronized
-  // reset was asserted on both cycles. An access sampled while core_rst_n is high is then
-  // ignored at either end of a reset.
-  typedef struct packed {
-    logic        en;
-    logic [2:0]  sel;
-    logic [7:0]  addr;
-    logic [47:0] wdata;
-    logic        men;
-    logic        wen;
-    logic        ren;
-  } bist_access_t;
+  logic [5:0]  bist_active;
+  logic [2:0]  bist_access_sel;
+  logic [7:0]  bist_access_addr;
+  logic [47:0] bist_access_wdata;
+  logic        bist_access_men;
+  logic        bist_access_wen;
+  logic        bist_access_ren;
 
-  bist_access_t bist_sampled;       // port stage
-  bist_access_t bist_waiting;
-  bist_access_t bist_access;        // level with the synchronized reset
-  logic         bist_core_released; // core_rst_n high, synchronized
-  logic         bist_released_before;
-  logic [5:0]   bist_active;
-
-  always_ff @(posedge core_clk) begin
-    bist_sampled.en <= bist_en;
-    bist_sampled.sel <= bist_sel;
-    bist_sampled.addr <= bist_addr;
-    bist_sampled.wdata <= bist_wdata;
-    bist_sampled.men <= bist_men;
-    bist_sampled.wen <= bist_wen;
-    bist_sampled.ren <= bist_ren;
-    bist_waiting <= bist_sampled;
-    bist_access <= bist_waiting;
-    bist_released_before <= bist_core_released;
-  end
-
-  // core_rst_n reaches the selects through a synchronizer of their own, which has no reset
-  // so that it runs while the core is held. It can release a cycle after u_core_reset, which
-  // the sequencer covers by delaying the initialization pass.
-  /* verilator lint_off SYNCASYNCNET */
-  pnce_sync u_bist_reset_sync (
-    .clk  (core_clk),
-    .rst_n(1'b1),
-    .d    (core_rst_n),
-    .q    (bist_core_released)
+  pnce_bist_port u_bist_port (
+    .clk         (core_clk),
+    .scan_en     (scan_en),
+    .core_rst_n  (core_rst_n),
+    .bist_en     (bist_en),
+    .bist_sel    (bist_sel),
+    .bist_addr   (bist_addr),
+    .bist_wdata  (bist_wdata),
+    .bist_men    (bist_men),
+    .bist_wen    (bist_wen),
+    .bist_ren    (bist_ren),
+    .active      (bist_active),
+    .access_sel  (bist_access_sel),
+    .access_addr (bist_access_addr),
+    .access_wdata(bist_access_wdata),
+    .access_men  (bist_access_men),
+    .access_wen  (bist_access_wen),
+    .access_ren  (bist_access_ren)
   );
-  /* verilator lint_on SYNCASYNCNET */
-
-  always_comb begin
-    for (int m = 0; m < 6; m++) begin
-      bist_active[m] = bist_access.en && !bist_core_released && !bist_released_before && (bist_access.sel == 3'(m));
-    end
-  end
 
   // MEMORIES
   assign channel_din = channel_init ? {ONE_Q14, 16'd0, ONE_Q9} : pass_channel_din;
@@ -601,11 +583,11 @@ module pnce
       .din        (intake_din),
       .dout       (tone_dout[b]),
       .bist_active(bist_active[BIST_TONE0 + b]),
-      .bist_men   (bist_access.men),
-      .bist_wen   (bist_access.wen),
-      .bist_ren   (bist_access.ren),
-      .bist_addr  (bist_access.addr),
-      .bist_din   (bist_access.wdata[31:0])
+      .bist_men   (bist_access_men),
+      .bist_wen   (bist_access_wen),
+      .bist_ren   (bist_access_ren),
+      .bist_addr  (bist_access_addr),
+      .bist_din   (bist_access_wdata[31:0])
     );
   end
 
@@ -620,11 +602,11 @@ module pnce
       .din        (channel_din),
       .dout       (channel_dout[b]),
       .bist_active(bist_active[BIST_CHANNEL0 + b]),
-      .bist_men   (bist_access.men),
-      .bist_wen   (bist_access.wen),
-      .bist_ren   (bist_access.ren),
-      .bist_addr  (bist_access.addr),
-      .bist_din   (bist_access.wdata)
+      .bist_men   (bist_access_men),
+      .bist_wen   (bist_access_wen),
+      .bist_ren   (bist_access_ren),
+      .bist_addr  (bist_access_addr),
+      .bist_din   (bist_access_wdata)
     );
   end
 
@@ -638,11 +620,11 @@ module pnce
     .din        (decision_din),
     .dout       (decision_dout),
     .bist_active(bist_active[BIST_DECISION]),
-    .bist_men   (bist_access.men),
-    .bist_wen   (bist_access.wen),
-    .bist_ren   (bist_access.ren),
-    .bist_addr  (bist_access.addr),
-    .bist_din   (bist_access.wdata[15:0])
+    .bist_men   (bist_access_men),
+    .bist_wen   (bist_access_wen),
+    .bist_ren   (bist_access_ren),
+    .bist_addr  (bist_access_addr),
+    .bist_din   (bist_access_wdata[15:0])
   );
 
   pnce_sram_256x48 u_output_buffer (
@@ -655,16 +637,16 @@ module pnce
     .din        (output_din),
     .dout       (output_dout),
     .bist_active(bist_active[BIST_OUTPUT]),
-    .bist_men   (bist_access.men),
-    .bist_wen   (bist_access.wen),
-    .bist_ren   (bist_access.ren),
-    .bist_addr  (bist_access.addr),
-    .bist_din   (bist_access.wdata)
+    .bist_men   (bist_access_men),
+    .bist_wen   (bist_access_wen),
+    .bist_ren   (bist_access_ren),
+    .bist_addr  (bist_access_addr),
+    .bist_din   (bist_access_wdata)
   );
 
   // BIST READ DATA
   always_ff @(posedge core_clk) begin
-    case (bist_access.sel)
+    case (bist_access_sel)
       BIST_TONE0: bist_rdata <= {16'd0, tone_dout[0]};
       BIST_TONE1: bist_rdata <= {16'd0, tone_dout[1]};
       BIST_CHANNEL0: bist_rdata <= channel_dout[0];

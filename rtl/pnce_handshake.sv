@@ -3,6 +3,7 @@ module pnce_handshake (
   // REGISTER SIDE
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
   input  logic        req_start,          // accepted only while idle
   input  logic        req_write,
   input  logic [5:0]  req_addr,
@@ -12,8 +13,10 @@ module pnce_handshake (
   output logic        req_done,
   output logic [15:0] done_rdata,
   // CORE SIDE
-  input  logic        core_clk,
+  input  logic        core_clk,           // stopped during the initialization pass
+  input  logic        core_free_clk,      // core_clk ungated, for the gates below
   input  logic        core_rst_n,
+  input  logic        initializing,
   input  logic        core_ready,         // the core may act on a request
   output logic        core_req,
   output logic        core_write,
@@ -36,12 +39,19 @@ module pnce_handshake (
 
   // REGISTER SIDE HOLDING REGISTERS
   // No reset, so a register reset can never change what the core may still be copying.
-  always_ff @(posedge reg_clk) begin
-    if (req_start && idle) begin
-      hold_write <= req_write;
-      hold_addr <= req_addr;
-      hold_wdata <= req_wdata;
-    end
+  logic hold_clk;
+
+  pnce_clock_gate u_hold_gate (
+    .clk    (reg_clk),
+    .enable (req_start && idle),
+    .scan_en(scan_en),
+    .gclk   (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    hold_write <= req_write;
+    hold_addr <= req_addr;
+    hold_wdata <= req_wdata;
   end
 
   // REGISTER SIDE LEVELS
@@ -58,17 +68,34 @@ module pnce_handshake (
     if (!reg_rst_n) begin
       req_level <= 1'b0;
       req_done <= 1'b0;
-      done_rdata <= '0;
     end else begin
       req_done <= req_level & ack_seen;
       if (req_level && ack_seen) begin
         req_level <= 1'b0;
-        done_rdata <= hold_rdata;
       end else if (req_abort) begin
         req_level <= 1'b0;
       end else if (req_start && idle) begin
         req_level <= 1'b1;
       end
+    end
+  end
+
+  // The gates of reset flops also open while their reset is low, so that a simulation
+  // that starts in reset still resets them.
+  logic done_clk;
+
+  pnce_clock_gate u_done_gate (
+    .clk    (reg_clk),
+    .enable ((req_level && ack_seen) || !reg_rst_n),
+    .scan_en(scan_en),
+    .gclk   (done_clk)
+  );
+
+  always_ff @(posedge done_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      done_rdata <= '0;
+    end else begin
+      done_rdata <= hold_rdata;
     end
   end
 
@@ -87,17 +114,11 @@ module pnce_handshake (
   always_ff @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_req <= 1'b0;
-      core_write <= 1'b0;
-      core_addr <= '0;
-      core_wdata <= '0;
       core_waiting <= 1'b0;
       ack_level <= 1'b0;
     end else begin
       core_req <= take;
       if (take) begin
-        core_write <= hold_write;
-        core_addr <= hold_addr;
-        core_wdata <= hold_wdata;
         core_waiting <= 1'b1;
       end else if (core_ack_in) begin
         core_waiting <= 1'b0;
@@ -110,11 +131,40 @@ module pnce_handshake (
     end
   end
 
-  // CORE SIDE HOLDING REGISTER
-  always_ff @(posedge core_clk) begin
-    if (core_ack_in && core_waiting) begin
-      hold_rdata <= core_rdata;
+  // CORE SIDE REQUEST WORD
+  logic take_clk;
+
+  pnce_clock_gate u_take_gate (
+    .clk    (core_free_clk),
+    .enable ((take && !initializing) || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk   (take_clk)
+  );
+
+  always_ff @(posedge take_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      core_write <= 1'b0;
+      core_addr <= '0;
+      core_wdata <= '0;
+    end else begin
+      core_write <= hold_write;
+      core_addr <= hold_addr;
+      core_wdata <= hold_wdata;
     end
+  end
+
+  // CORE SIDE HOLDING REGISTER
+  logic read_clk;
+
+  pnce_clock_gate u_read_gate (
+    .clk    (core_free_clk),
+    .enable (core_ack_in && core_waiting && !initializing),
+    .scan_en(scan_en),
+    .gclk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    hold_rdata <= core_rdata;
   end
 
 endmodule

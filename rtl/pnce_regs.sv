@@ -5,6 +5,7 @@ module pnce_regs
   // REGISTER PORT
   input  logic        reg_clk,
   input  logic        reg_rst_n,
+  input  logic        scan_en,
   input  logic        reg_req,
   input  logic        reg_write,
   input  logic [5:0]  reg_addr,
@@ -13,8 +14,10 @@ module pnce_regs
   output logic [15:0] reg_rdata,
   input  logic        core_ready_sync,    // core_ready through pnce_sync into reg_clk
   // CORE
-  input  logic        core_clk,
+  input  logic        core_clk,           // stopped during the initialization pass
+  input  logic        core_free_clk,      // core_clk ungated, for the gates below
   input  logic        core_rst_n,
+  input  logic        initializing,
   input  logic        core_ready,
   output logic        run,
   output settings_t   active,
@@ -136,7 +139,6 @@ module pnce_regs
     if (!reg_rst_n) begin
       port_state <= PORT_IDLE;
       reg_ack <= 1'b0;
-      reg_rdata <= '0;
     end else begin
       reg_ack <= 1'b0;
       case (port_state)
@@ -148,11 +150,9 @@ module pnce_regs
         PORT_BUSY: begin
           if (req_done) begin
             reg_ack <= 1'b1;
-            reg_rdata <= (addr_q == ADDR_STATUS) ? (done_rdata | port_status) : done_rdata;
             port_state <= PORT_DROP;
           end else if (req_abort) begin
             reg_ack <= 1'b1;
-            reg_rdata <= '0;
             port_state <= PORT_DROP;
           end
         end
@@ -162,6 +162,28 @@ module pnce_regs
           end
         end
       endcase
+    end
+  end
+
+  // READ DATA
+  // The gates of reset flops also open while their reset is low, so that a simulation
+  // that starts in reset still resets them.
+  logic rdata_clk;
+
+  pnce_clock_gate u_rdata_gate (
+    .clk    (reg_clk),
+    .enable (((port_state == PORT_BUSY) && (req_done || req_abort)) || !reg_rst_n),
+    .scan_en(scan_en),
+    .gclk   (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      reg_rdata <= '0;
+    end else if (req_done) begin
+      reg_rdata <= (addr_q == ADDR_STATUS) ? (done_rdata | port_status) : done_rdata;
+    end else begin
+      reg_rdata <= '0;
     end
   end
 
@@ -191,6 +213,7 @@ module pnce_regs
   pnce_handshake u_handshake (
     .reg_clk    (reg_clk),
     .reg_rst_n  (reg_rst_n),
+    .scan_en    (scan_en),
     .req_start  (req_start),
     .req_write  (write_q),
     .req_addr   (addr_q),
@@ -199,8 +222,10 @@ module pnce_regs
     .idle       (hs_idle),
     .req_done   (req_done),
     .done_rdata (done_rdata),
-    .core_clk   (core_clk),
-    .core_rst_n (core_rst_n),
+    .core_clk     (core_clk),
+    .core_free_clk(core_free_clk),
+    .core_rst_n   (core_rst_n),
+    .initializing (initializing),
     .core_ready (core_ready),
     .core_req   (core_req),
     .core_write (core_write),
@@ -229,18 +254,64 @@ module pnce_regs
   assign entry_data = core_wdata[12:0];
   assign entry_written = entry_we & entry_accept;
 
+  // CORE GATES
+  // Each gate opens on the strobes of its registers, never during the initialization
+  // pass, and while core_rst_n is low so that a simulation that starts in reset still
+  // resets its registers.
+  logic write_clk;
+  logic capture_clk;
+  logic cpe_read_clk;
+  logic symbols_clk;
+  logic frame_errors_clk;
+  logic frame_count;
+
+  assign frame_count = frame_error && (frame_errors != 16'hffff);
+
+  pnce_clock_gate u_write_gate (
+    .clk    (core_free_clk),
+    .enable ((core_req && core_write && !initializing) || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk   (write_clk)
+  );
+
+  pnce_clock_gate u_capture_gate (
+    .clk    (core_free_clk),
+    .enable ((s2_done && !initializing) || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk   (capture_clk)
+  );
+
+  pnce_clock_gate u_cpe_read_gate (
+    .clk    (core_free_clk),
+    .enable ((read_cpe_re && !initializing) || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk   (cpe_read_clk)
+  );
+
+  pnce_clock_gate u_symbols_gate (
+    .clk    (core_free_clk),
+    .enable (((write_symbols || symbol_done) && !initializing) || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk   (symbols_clk)
+  );
+
+  pnce_clock_gate u_frame_errors_gate (
+    .clk    (core_free_clk),
+    .enable (((write_frame_errors || frame_count) && !initializing) || !core_rst_n),
+    .scan_en(scan_en),
+    .gclk   (frame_errors_clk)
+  );
+
   // CONTROL AND SETTINGS
   // An apply in the cycle of a boundary refills the pending set after the boundary has
   // taken the previous one, so it waits for the next boundary.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge write_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       run <= 1'b0;
       shadow_qam_bits <= RESET_QAM_BITS;
       shadow_forget <= '0;
       shadow_train <= 1'b0;
       pending <= {1'b0, 3'd0, RESET_QAM_BITS};
-      pending_flag <= 1'b0;
-      active <= {1'b0, 3'd0, RESET_QAM_BITS};
       tone_index <= '0;
     end else begin
       if (write_ctrl) begin
@@ -251,19 +322,29 @@ module pnce_regs
         shadow_forget <= core_wdata[6:4];
         shadow_train <= core_wdata[8];
       end
-      if (boundary && pending_flag) begin
-        active <= pending;
-      end
       if (apply) begin
         pending <= {shadow_train, shadow_forget, legal_qam_bits(shadow_qam_bits)};
-        pending_flag <= 1'b1;
-      end else if (boundary) begin
-        pending_flag <= 1'b0;
       end
       if (write_tone_index) begin
         tone_index <= core_wdata[7:0];
       end else if (entry_written) begin
         tone_index <= tone_index + 8'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      pending_flag <= 1'b0;
+      active <= {1'b0, 3'd0, RESET_QAM_BITS};
+    end else begin
+      if (boundary && pending_flag) begin
+        active <= pending;
+      end
+      if (apply) begin
+        pending_flag <= 1'b1;
+      end else if (boundary) begin
+        pending_flag <= 1'b0;
       end
     end
   end
@@ -275,22 +356,30 @@ module pnce_regs
       entry_error_bit <= 1'b0;
       solve_fallback_bit <= 1'b0;
       frame_error_bit <= 1'b0;
-      frame_errors <= '0;
-      symbols <= '0;
     end else begin
       entry_error_bit <= (write_entry & ~entry_written) | (entry_error_bit & ~(write_status & core_wdata[STATUS_ENTRY_ERROR]));
       solve_fallback_bit <= solve_fallback | (solve_fallback_bit & ~(write_status & core_wdata[STATUS_SOLVE_FALLBACK]));
       frame_error_bit <= frame_error | (frame_error_bit & ~(write_status & core_wdata[STATUS_FRAME_ERROR]));
-      if (write_frame_errors) begin
-        frame_errors <= {15'd0, frame_error};
-      end else if (frame_error && (frame_errors != 16'hffff)) begin
-        frame_errors <= frame_errors + 16'd1;
-      end
-      if (write_symbols) begin
-        symbols <= {15'd0, symbol_done};
-      end else if (symbol_done) begin
-        symbols <= symbols + 16'd1;
-      end
+    end
+  end
+
+  always_ff @(posedge frame_errors_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      frame_errors <= '0;
+    end else if (write_frame_errors) begin
+      frame_errors <= {15'd0, frame_error};
+    end else begin
+      frame_errors <= frame_errors + 16'd1;
+    end
+  end
+
+  always_ff @(posedge symbols_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      symbols <= '0;
+    end else if (write_symbols) begin
+      symbols <= {15'd0, symbol_done};
+    end else begin
+      symbols <= symbols + 16'd1;
     end
   end
 
@@ -298,19 +387,21 @@ module pnce_regs
   // A read of CPE_RE copies the imaginary part of the same capture for CPE_IM, so that
   // the pair read in that order comes from one symbol. A capture in the cycle of that
   // read is seen by the next CPE_RE read.
-  always_ff @(posedge core_clk or negedge core_rst_n) begin
+  always_ff @(posedge capture_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cpe_re <= ONE_Q14;
       cpe_im <= '0;
+    end else begin
+      cpe_re <= j0_re;
+      cpe_im <= j0_im;
+    end
+  end
+
+  always_ff @(posedge cpe_read_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       cpe_im_read <= '0;
     end else begin
-      if (s2_done) begin
-        cpe_re <= j0_re;
-        cpe_im <= j0_im;
-      end
-      if (read_cpe_re) begin
-        cpe_im_read <= cpe_im;
-      end
+      cpe_im_read <= cpe_im;
     end
   end
 

@@ -4,6 +4,7 @@ module pnce_sequencer
 (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
 
   // register file
   input  logic                   run,
@@ -258,6 +259,33 @@ module pnce_sequencer
       for (int i = 0; i < COPIES; i++) begin
         pass_copy_q[i] <= PASS_INIT;
         hold_copy_q[i] <= 1'b0;
+      end
+    end else begin
+      for (int i = 0; i < COPIES; i++) begin
+        pass_copy_q[i] <= pass_next;
+        hold_copy_q[i] <= (pass_next == PASS_S2) && (solved || solve_done) && (out_room != 9'd256);
+      end
+    end
+  end
+
+  // COEFFICIENT COPIES
+  // Every gate that clocks reset flops here also opens while rst_n is low, so that a
+  // simulation that starts with the reset already low still resets them.
+  logic coefficient_load;
+  logic coefficient_clk;
+
+  assign coefficient_load = solving && solve_done;
+
+  pnce_clock_gate u_coefficient_gate (
+    .clk    (clk),
+    .enable (coefficient_load || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (coefficient_clk)
+  );
+
+  always_ff @(posedge coefficient_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < COPIES; i++) begin
         j1_copy_q[i] <= '0;
         jm_copy_q[i] <= '0;
         c0_copy_q[i] <= (i % 2 == 0) ? ONE_Q12 : 16'sd0;
@@ -265,17 +293,11 @@ module pnce_sequencer
       c0pow <= ONE_Q9;
     end else begin
       for (int i = 0; i < COPIES; i++) begin
-        pass_copy_q[i] <= pass_next;
-        hold_copy_q[i] <= (pass_next == PASS_S2) && (solved || solve_done) && (out_room != 9'd256);
-        if (solving && solve_done) begin
-          j1_copy_q[i] <= (i % 2 == 0) ? j1_re : j1_im;
-          jm_copy_q[i] <= (i % 2 == 0) ? jm_re : jm_im;
-          c0_copy_q[i] <= (i % 2 == 0) ? c0_re : c0_im;
-        end
+        j1_copy_q[i] <= (i % 2 == 0) ? j1_re : j1_im;
+        jm_copy_q[i] <= (i % 2 == 0) ? jm_re : jm_im;
+        c0_copy_q[i] <= (i % 2 == 0) ? c0_re : c0_im;
       end
-      if (solving && solve_done) begin
-        c0pow <= c0pow_in;
-      end
+      c0pow <= c0pow_in;
     end
   end
 
@@ -314,14 +336,27 @@ module pnce_sequencer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_pending <= 1'b0;
+    end else begin
+      entry_pending <= entry_accept;
+    end
+  end
+
+  logic entry_clk;
+
+  pnce_clock_gate u_entry_gate (
+    .clk    (clk),
+    .enable (entry_accept || !rst_n),
+    .scan_en(scan_en),
+    .gclk   (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
+    if (!rst_n) begin
       entry_addr <= '0;
       entry_word <= '0;
     end else begin
-      entry_pending <= entry_accept;
-      if (entry_accept) begin
-        entry_addr <= entry_tone;
-        entry_word <= entry_data;
-      end
+      entry_addr <= entry_tone;
+      entry_word <= entry_data;
     end
   end
 

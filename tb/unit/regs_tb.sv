@@ -42,7 +42,8 @@ module regs_tb;
   pnce_regs dut (
     .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .reg_req(reg_req), .reg_write(reg_write),
     .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-    .core_ready_sync(core_ready_sync), .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .core_ready_sync(core_ready_sync), .core_clk(core_clk), .core_free_clk(core_clk),
+    .core_rst_n(core_rst_n), .initializing(1'b0), .scan_en(1'b0),
     .core_ready(core_ready), .run(run), .active(active), .boundary(boundary), .entry_we(entry_we),
     .entry_tone(entry_tone), .entry_data(entry_data), .entry_accept(entry_accept),
     .solve_fallback(solve_fallback), .s2_done(s2_done), .j0_re(j0_re), .j0_im(j0_im),

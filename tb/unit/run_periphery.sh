@@ -26,12 +26,16 @@ for width in 32 48 16; do
     $(for file in $sram_files; do echo "-v $file"; done) --top-module pnce_sram_256x$width
 done
 verilator --lint-only -Wall rtl/pnce_intake.sv --top-module pnce_intake
-verilator --lint-only -Wall rtl/pnce_output.sv --top-module pnce_output
-verilator --lint-only -Wall rtl/pnce_sync.sv rtl/pnce_handshake.sv --top-module pnce_handshake
+cell_files="-v $cell_models/sg13g2_stdcell.v -v $cell_models/sg13g2_udp.v"
+verilator --lint-only -Wall tb/unit/kit_models.vlt rtl/pnce_clock_gate.sv rtl/pnce_output.sv $cell_files --top-module pnce_output
+verilator --lint-only -Wall tb/unit/kit_models.vlt rtl/pnce_clock_gate.sv rtl/pnce_sync.sv rtl/pnce_handshake.sv $cell_files \
+  --top-module pnce_handshake
+verilator --lint-only -Wall tb/unit/kit_models.vlt rtl/pnce_clock_gate.sv rtl/pnce_sync.sv rtl/pnce_bist_port.sv $cell_files \
+  --top-module pnce_bist_port
 
 # The wildcard import of the package makes every unused package constant a warning.
-verilator --lint-only -Wall -Wno-UNUSEDPARAM rtl/pnce_pkg.sv rtl/pnce_sync.sv rtl/pnce_handshake.sv \
-  rtl/pnce_regs.sv --top-module pnce_regs
+verilator --lint-only -Wall -Wno-UNUSEDPARAM tb/unit/kit_models.vlt rtl/pnce_pkg.sv rtl/pnce_clock_gate.sv rtl/pnce_sync.sv \
+  rtl/pnce_handshake.sv rtl/pnce_regs.sv $cell_files --top-module pnce_regs
 echo "lint clean"
 
 # TESTBENCHES
@@ -60,7 +64,8 @@ run_bench() {
 
 run_bench sram_tb rtl/pnce_sram_256x32.sv rtl/pnce_sram_256x48.sv rtl/pnce_sram_256x16.sv $sram_files
 run_bench intake_tb rtl/pnce_intake.sv
-run_bench output_tb rtl/pnce_output.sv rtl/pnce_sram_256x48.sv $sram_files
-run_bench regs_tb rtl/pnce_pkg.sv rtl/pnce_sync.sv rtl/pnce_reset_sync.sv rtl/pnce_handshake.sv rtl/pnce_regs.sv
+run_bench output_tb rtl/pnce_clock_gate.sv rtl/pnce_output.sv rtl/pnce_sram_256x48.sv $sram_files $cell_files
+run_bench regs_tb rtl/pnce_pkg.sv rtl/pnce_clock_gate.sv rtl/pnce_sync.sv rtl/pnce_reset_sync.sv rtl/pnce_handshake.sv \
+  rtl/pnce_regs.sv $cell_files
 
 echo "PERIPHERY PASS"
