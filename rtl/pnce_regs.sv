@@ -166,8 +166,8 @@ module pnce_regs
   end
 
   // READ DATA
-  // The gates of reset flops also open while their reset is low, so that a simulation
-  // that starts in reset still resets them.
+  // Like every gate of reset flops in this unit, it also opens while its reset is low,
+  // so that a simulation that starts in reset still resets them.
   logic rdata_clk;
 
   pnce_clock_gate u_rdata_gate (
@@ -255,9 +255,7 @@ module pnce_regs
   assign entry_written = entry_we & entry_accept;
 
   // CORE GATES
-  // Each gate opens on the strobes of its registers, never during the initialization
-  // pass, and while core_rst_n is low so that a simulation that starts in reset still
-  // resets its registers.
+  // The initialization pass stops these gates, as it stops core_clk.
   logic write_clk;
   logic capture_clk;
   logic cpe_read_clk;

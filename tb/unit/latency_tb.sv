@@ -159,6 +159,10 @@ module latency_tb;
     reg_rst_n = 1'b1;
     wait (dut.core_ready);
     repeat (20) @(posedge reg_clk);
+    // Data-tone entries, which the first decisions overwrite
+    reg_access(ADDR_TONE_INDEX, 16'h0010);
+    reg_access(ADDR_ENTRY, 16'h0a5a);
+    reg_access(ADDR_ENTRY, 16'h05a5);
     reg_access(ADDR_CTRL, 16'h0001);
     fork
       wait (beats == SYMBOLS * 256);

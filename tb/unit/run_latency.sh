@@ -15,7 +15,7 @@ if ! timeout 900 verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
-    rtl/pnce_pkg.sv $(ls rtl/*.sv | grep -v pnce_pkg.sv) tb/unit/latency_tb.sv > "$build/build.log" 2>&1; then
+    rtl/pnce_pkg.sv $(ls rtl/*.sv | grep -v pnce_pkg.sv) tb/unit/sequencer_shadow.sv tb/unit/latency_tb.sv > "$build/build.log" 2>&1; then
   tail -n 20 "$build/build.log"
   echo "FAIL latency_tb: build failed, see $build/build.log"
   exit 1

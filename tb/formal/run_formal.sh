@@ -1,0 +1,115 @@
+#!/usr/bin/env bash
+# Usage: tb/formal/run_formal.sh [--faults] [output regs bist]
+set -euo pipefail
+cd "$(dirname "$0")"
+build=$(cd ../.. && pwd)/build/formal
+mkdir -p "$build/release"
+
+faults=0
+if [ "${1:-}" = "--faults" ]; then
+  faults=1
+  shift
+fi
+proofs=${*:-output regs bist}
+
+# RELEASE 1.2 UNITS
+# Revision B's first commit holds release 1.2's RTL with ECO 1 folded in.
+release=da07970
+if ! git cat-file -e "$release:rtl/pnce.sv" 2>/dev/null; then
+  echo "FAIL: commit $release is not in this clone, so release 1.2's RTL cannot be read"
+  exit 1
+fi
+git show "$release:rtl/pnce_output.sv" | sed 's/^module pnce_output/module release_pnce_output/' > "$build/release/release_pnce_output.sv"
+git show "$release:rtl/pnce_handshake.sv" | sed 's/^module pnce_handshake/module release_pnce_handshake/' > "$build/release/release_pnce_handshake.sv"
+git show "$release:rtl/pnce_regs.sv" | sed 's/^module pnce_regs/module release_pnce_regs/; s/^  pnce_handshake u_handshake/  release_pnce_handshake u_handshake/' \
+  > "$build/release/release_pnce_regs.sv"
+
+# The BIST port stage was part of the top, so its lines are wrapped in a module.
+{
+  cat <<'HEADER'
+module release_bist_port (
+  input logic        core_clk,
+  input logic        core_rst_n,
+  input logic        bist_en,
+  input logic [2:0]  bist_sel,
+  input logic [7:0]  bist_addr,
+  input logic [47:0] bist_wdata,
+  input logic        bist_men,
+  input logic        bist_wen,
+  input logic        bist_ren
+);
+HEADER
+  git show "$release:rtl/pnce.sv" | sed -n '/^  \/\/ BIST BOUNDARY/,/^  \/\/ MEMORIES/p' | sed '$d'
+  echo "endmodule"
+} > "$build/release/release_bist_port.sv"
+for name in output handshake regs; do
+  grep -q "^module release_pnce_$name" "$build/release/release_pnce_$name.sv" || { echo "FAIL: release_pnce_$name not made"; exit 1; }
+done
+grep -q "bist_access <= bist_waiting" "$build/release/release_bist_port.sv" || { echo "FAIL: release BIST stage not found"; exit 1; }
+
+# PROOFS
+# sby prints DONE (PASS) only for a full proof. A counterexample, a time-out or an
+# undecided engine ends in anything else, which fails here.
+prove() {
+  local name=$1
+  local sby=$2
+  local folder=$3
+  if timeout 900 sby -f -d "$folder" "$sby" > "$folder.log" 2>&1 && grep -q "DONE (PASS" "$folder.log"; then
+    return 0
+  fi
+  return 1
+}
+
+failed=0
+if [ "$faults" = 0 ]; then
+  for name in $proofs; do
+    if prove "$name" "$name.sby" "$build/$name"; then
+      echo "PASS $name: $(grep -o 'Elapsed clock time.*' "$build/$name.log" | head -1)"
+    else
+      grep "summary:\|ERROR" "$build/$name.log" | tail -5 || true
+      echo "FAIL $name, see $build/$name.log"
+      failed=1
+    fi
+  done
+  exit $failed
+fi
+
+# WRONG ENABLES
+# Each proof runs once more on a copy of its RTL with one enable made wrong, and must
+# fail on it.
+fault() {
+  local name=$1
+  local file=$2
+  local old=$3
+  local new=$4
+  local folder=$build/fault_$name
+  rm -rf "$folder"
+  mkdir -p "$folder"
+  sed "s/$old/$new/" "../../rtl/$file" > "$folder/$file"
+  if cmp -s "../../rtl/$file" "$folder/$file"; then
+    echo "FAIL fault $name: '$old' not found in rtl/$file"
+    failed=1
+    return
+  fi
+  sed "s|^\.\./\.\./rtl/$file\$|$folder/$file|" "$name.sby" > "$folder/$name.sby"
+  if prove "$name" "$folder/$name.sby" "$folder/run"; then
+    echo "FAIL fault $name: the proof passed with '$new' in rtl/$file"
+    failed=1
+  elif grep -q "failed assertion" "$folder/run.log"; then
+    echo "caught $name with '$new' in rtl/$file:"
+    grep "failed assertion" "$folder/run.log" | sed 's/.*summary: *//' | sort -u | head -3
+  else
+    grep "summary:\|ERROR" "$folder/run.log" | tail -5 || true
+    echo "FAIL fault $name: no counterexample, see $folder/run.log"
+    failed=1
+  fi
+}
+
+for name in $proofs; do
+  case $name in
+    output) fault output pnce_output.sv "(load ? skid_valid : arrive)" "arrive" ;;
+    regs) fault regs pnce_regs.sv ".enable ((s2_done \&\& " ".enable ((symbol_done \&\& " ;;
+    bist) fault bist pnce_bist_port.sv ".enable (waiting_en)" ".enable (sampled_en)" ;;
+  esac
+done
+exit $failed
