@@ -10,7 +10,7 @@ STAGE := scripts/run_stage.sh
 HASH := scripts/hash_inputs.sh
 OUT := $(BUILD_DIR)
 
-.PHONY: pin-order check-pin-order check-pin-order-final latency all synth floorplan pdn global_place place check-floorplan check-floorplan-faults \
+.PHONY: pin-order check-pin-order check-pin-order-final latency formal formal-faults all synth floorplan pdn global_place place check-floorplan check-floorplan-faults \
   xcheck xcheck-fault power-sources check-power-sources early lock-design-bench ci signoff validate clean FORCE
 all: place
 
@@ -143,6 +143,12 @@ ci: validate lock-design-bench place check-power-sources check-pin-order early c
 # Tone read to channel write-back in 22 cycles, on the RTL with the kit's models.
 latency:
 	BUILD=$(CURDIR)/$(TEST_DIR)/latency tb/unit/run_latency.sh
+
+# CLOCK GATE PROOFS
+formal:
+	tb/formal/run_formal.sh
+formal-faults:
+	tb/formal/run_formal.sh --faults
 
 -include flow/backend.mk
 # The command and each of the project's own checks run whatever the command

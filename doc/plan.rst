@@ -308,7 +308,12 @@ analysis, both clocks carry the 25 MHz shift clock, and each domain has its own 
 past the synchronizers. Every flip-flop is a scan flip-flop. The clock gates are
 sg13g2_slgcp_1 behind ``pnce_clock_gate``, with the test enable on scan_en, one for each lane
 and for the accumulators, the solver, the reciprocal, the intake, the output stage and the
-register file.
+register file. Registers that load rarely sit behind gates of their own, driven from core_clk
+or reg_clk by the register's existing load condition: the coefficient copies with c0pow, the
+pilot entry word, the skid register, the register file's words, the handshake's request and
+read words, and the two BIST stages behind the port stage. A gate whose registers have an
+asynchronous reset also opens while that reset is asserted, so that a simulation that starts
+in reset still resets them.
 
 core_rst_n and reg_rst_n are asserted asynchronously and released through
 ``pnce_reset_sync``. Each reset clears only its own domain and its own half of the register

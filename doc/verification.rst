@@ -164,6 +164,71 @@ Each new check was run once against a design that breaks it:
 - upper_ici, on a copy of the solver whose scan drain ends at once: 768 of its 768 beats
   mismatch in test=cases. The generator's own check is shown failing above.
 
+Clock gate proofs
+-----------------
+
+Revision B puts registers that load rarely behind clock gates of their own, so that each
+loads on every edge of its gated clock and loses its hold multiplexer. Each gated register
+must hold exactly what its release 1.2 register holds, in every cycle. We show this against
+release 1.2's RTL as revision B's first commit (da07970) holds it, with ECO 1 folded in.
+
+=========================== ============================================ ================ ============
+unit                        gated registers                              shown by         time
+=========================== ============================================ ================ ============
+output stage                skid_data, skid_last                         proof ``output`` 14 s
+register file and handshake cpe_re, cpe_im, cpe_im_read, symbols,        proof ``regs``   64 s
+                            frame_errors, run, shadow settings, pending,
+                            tone_index, core_write, core_addr,
+                            core_wdata, hold_rdata, hold_write,
+                            hold_addr, hold_wdata, done_rdata, reg_rdata
+BIST port stage             the access words of the two stages behind    proof ``bist``   2 s
+                            the port stage
+sequencer                   j1, jm and c0 copies, c0pow, entry_addr,     shadow in the    one latency
+                            entry_word                                   latency bench    bench run
+=========================== ============================================ ================ ============
+
+``make formal`` (``tb/formal/run_formal.sh``) reads the release units from git, renames their modules and runs
+one SBY proof for each (abc pdr with multiclock on, z3 for traces). A proof places the
+release unit and the gated one side by side on the same clocks, resets and inputs, all
+free after a start in reset. ``tb/formal/clock_gate_model.sv`` stands in for the kit's gate
+as a latch open while CLK is low and an AND gate, so each gated clock is the gate's own and
+not an enable. Both units of a proof also see the top's !initializing gate. sby's DONE
+(PASS) line is required, so a counterexample, a time-out or an undecided engine fails.
+
+- ``output`` compares every output and the skid register. It assumes that the pass never
+  writes a full buffer, which the unit's own assertion states.
+- ``regs`` compares every output and every gated register. The holding registers without a
+  reset start equal in both copies.
+- ``bist`` compares the six selects and the read-data select in every step, and the access
+  word whenever the access stage holds an access. A wrapper raises its macro's BIST enable
+  and BIST MEN only for an active select, so nothing else of the word reaches a macro. The
+  stages have no reset and start equal. The port stage itself stays on core_clk, because its
+  only exact enable would be the bist_en pin, which would put an unregistered input on a
+  gate enable.
+
+The sequencer's proof (all outputs and the entry word) had not closed after four minutes of
+abc pdr, so it was dropped. ``tb/unit/sequencer_shadow.sv`` is bound to ``pnce_sequencer``
+instead, holds release 1.2's loads of the same registers and compares them on every falling
+edge. ``tb/unit/run_latency.sh`` runs it, and the latency bench now writes two data-tone
+entries before it sets run, so the entry word loads too. The run on this change compared 4
+coefficient loads and 2 entry loads.
+
+``make formal-faults`` repeats each proof on a copy of its RTL with one wrong
+enable, and the shadow was run once on a wrong copy of the sequencer:
+
+================ ================================================ ===============================
+check            wrong enable                                     fails at
+================ ================================================ ===============================
+``output``       skid gate on ``arrive`` alone                    output_equiv.sv line 97
+                                                                  (skid_data), step 9
+``regs``         capture gate on ``symbol_done`` for ``s2_done``  regs_equiv.sv line 147
+                                                                  (cpe_re), step 3
+``bist``         access gate on ``sampled_en`` for ``waiting_en`` bist_equiv.sv line 82
+                                                                  (access word), step 1
+shadow           ``coefficient_load = solving``                   sequencer_shadow.sv line 87,
+                                                                  coefficient copy 0 differs
+================ ================================================ ===============================
+
 Mutants
 -------
 
