@@ -232,8 +232,9 @@ shadow           ``coefficient_load = solving``                   sequencer_shad
 Mutants
 -------
 
-``signoff run signoff/pnce.toml --only mutants -j 4`` on the working tree of this change
-draws 30 mutants over all modules and 20 in control logic, and took 211 s.
+``signoff run signoff/pnce.toml --only design,bench,coverage,mutants -j 4`` on the clock
+gates of revision B draws 30 mutants over all modules and 20 in control logic. The mutants
+took 347 s. Coverage in the same run is 99.7% of lines and 99.1% of branches.
 
 =============== ========== =====================
 draw            bar        caught
@@ -242,23 +243,20 @@ all             85%        28 of 30 (93.3%)
 control         70%        15 of 20 (75%)
 =============== ========== =====================
 
-One mutant in each draw changed only a RAM enable in scan mode, and the command set it aside
-and drew another. Two survivors of the last round are now caught:
-
-- ``u_core_reset.meta`` stuck at 1 (number 17) releases the core a cycle early, and the
-  release count catches it in every run.
-- The solver's scan drain ending at once (number 95, step_ready in ST_SCAN_DRAIN) drops b3
-  from the common shift, and test=cases catches it on upper_ici.
+One mutant in each draw (12 and 99) changed only a RAM's idle pins or scan mode, and the
+command set it aside and drew another. The survivor of the earlier run that cleared reg_rdata
+between acknowledges is not drawn again, since reg_rdata now loads only with an
+acknowledge.
 
 The survivors below are equivalent in everything that the specifications make observable.
 The command's proof did not settle them within its time, so each reason below was checked
 by reading the RTL.
 
-- Lane 1's clock gate with its test enable stuck at 1 (16) clocks the lane outside its
+- Lane 1's clock gate with its test enable stuck at 1 (15) clocks the lane outside its
   passes. Lane 1 is a pipeline with no other state, its results are taken only for
   operations issued in the same pass, and the P4 hold is raised only between S2 and P4,
   when the lane is idle. The extra clocks change power alone.
-- ``pass_copy_q`` without reset (30) keeps loading pass_next, which is PASS_INIT while the
+- ``pass_copy_q`` without reset (32) keeps loading pass_next, which is PASS_INIT while the
   sequencer is in reset, so a stale copy lasts only until the first edge of a reset of at
   least 4 cycles. The SRAM enables come from the sequencer's own pass register, not from the
   copies, and the datapath registers that load at that edge are refilled before any tone
@@ -268,10 +266,10 @@ by reading the RTL.
 - ``x1_mant`` and ``x1_shift`` loaded in every phase but 4 (93) are read in phase 1, when
   they hold the reciprocal's word of phase 0. The reciprocal has no enable and its input
   (point_power) is the same in phases 3 and 4, so the words of phases 4 and 0 are the same.
-- ``reg_rdata`` cleared while a request is in flight (98) changes reg_rdata only between
-  acknowledges. The interface specification defines reg_rdata only with reg_ack, and the
-  acknowledged values are unchanged.
-- The channel bank read in every phase of a slot (102) repeats the slot's address in a bank
+- ``core_write`` without reset (102) is read only together with core_req. core_req is
+  cleared by the core reset and rises only at an edge where a take also loads core_write,
+  so a stale value is never read.
+- The channel bank read in every phase of a slot (101) repeats the slot's address in a bank
   that the pass does not write, so the capture register holds the same word when it is
   used. The extra reads cost power only.
 - ``l31_im`` loaded on its result tag without the valid bit (106). The tag and its valid bit
