@@ -120,7 +120,8 @@ module pnce
   );
 
   // The intake, the output stage and the register file never stall. Their clocks stop
-  // only during the initialization pass, when they have nothing to do.
+  // during the initialization pass, when they have nothing to do. The output stage and the
+  // register file gate their rarely loaded registers themselves, from core_clk.
   pnce_clock_gate u_intake_gate (
     .clk    (core_clk),
     .enable (!initializing),
