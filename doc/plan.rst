@@ -314,9 +314,14 @@ The MAC array holds further gates, for registers that load in few of its cycles.
 is one each for the tone lines, the point line, the P line, each of the five
 channel-pass phases, equalized and the solver's wide result, and one for each accumulator
 word, which opens when acc_enable is high and the word is cleared or added to. The
-accumulator gate keeps only the lane sums and the add flags. Every gate takes core_clk
-from the port, never a gated clock, because the clock tree copies and balances only gates
-on the port clock.
+accumulator gate keeps only the lane sums and the add flags. Other registers that load
+rarely sit behind gates of their own, driven from core_clk by the register's existing load
+condition: the coefficient copies with c0pow, the pilot entry word, the skid register,
+the register file's words, the handshake's request and read words, and the two BIST
+stages behind the port stage. A gate whose registers have an asynchronous reset also
+opens while that reset is asserted, so that a simulation that starts in reset still
+resets them. Every gate takes its clock from the port, never a gated clock, because the
+clock tree copies and balances only gates on the port clock.
 
 core_rst_n and reg_rst_n are asserted asynchronously and released through
 ``pnce_reset_sync``. Each reset clears only its own domain and its own half of the register

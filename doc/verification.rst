@@ -204,11 +204,77 @@ the unit result, so bit 1 never reaches an output. Release 1.2's survivors 90 an
 loads of equalized and x1_mant, were not drawn this time. A wrong enable on their gates
 fails the shadow assertions above.
 
+Clock gate proofs
+-----------------
+
+Revision B puts registers that load rarely behind clock gates of their own, so that each
+loads on every edge of its gated clock and loses its hold multiplexer. Each gated register
+must hold exactly what its release 1.2 register holds, in every cycle. We show this against
+release 1.2's RTL as revision B's first commit (da07970) holds it, with ECO 1 folded in.
+
+=========================== ============================================ ================ ============
+unit                        gated registers                              shown by         time
+=========================== ============================================ ================ ============
+output stage                skid_data, skid_last                         proof ``output`` 14 s
+register file and handshake cpe_re, cpe_im, cpe_im_read, symbols,        proof ``regs``   64 s
+                            frame_errors, run, shadow settings, pending,
+                            tone_index, core_write, core_addr,
+                            core_wdata, hold_rdata, hold_write,
+                            hold_addr, hold_wdata, done_rdata, reg_rdata
+BIST port stage             the access words of the two stages behind    proof ``bist``   2 s
+                            the port stage
+sequencer                   j1, jm and c0 copies, c0pow, entry_addr,     shadow in the    one latency
+                            entry_word                                   latency bench    bench run
+=========================== ============================================ ================ ============
+
+``make formal`` (``tb/formal/run_formal.sh``) reads the release units from git, renames their modules and runs
+one SBY proof for each (abc pdr with multiclock on, z3 for traces). A proof places the
+release unit and the gated one side by side on the same clocks, resets and inputs, all
+free after a start in reset. ``tb/formal/clock_gate_model.sv`` stands in for the kit's gate
+as a latch open while CLK is low and an AND gate, so each gated clock is the gate's own and
+not an enable. Both units of a proof also see the top's !initializing gate. sby's DONE
+(PASS) line is required, so a counterexample, a time-out or an undecided engine fails.
+
+- ``output`` compares every output and the skid register. It assumes that the pass never
+  writes a full buffer, which the unit's own assertion states.
+- ``regs`` compares every output and every gated register. The holding registers without a
+  reset start equal in both copies.
+- ``bist`` compares the six selects and the read-data select in every step, and the access
+  word whenever the access stage holds an access. A wrapper raises its macro's BIST enable
+  and BIST MEN only for an active select, so nothing else of the word reaches a macro. The
+  stages have no reset and start equal. The port stage itself stays on core_clk, because its
+  only exact enable would be the bist_en pin, which would put an unregistered input on a
+  gate enable.
+
+The sequencer's proof (all outputs and the entry word) had not closed after four minutes of
+abc pdr, so it was dropped. ``tb/unit/sequencer_shadow.sv`` is bound to ``pnce_sequencer``
+instead, holds release 1.2's loads of the same registers and compares them on every falling
+edge. ``tb/unit/run_latency.sh`` runs it, and the latency bench now writes two data-tone
+entries before it sets run, so the entry word loads too. The run on this change compared 4
+coefficient loads and 2 entry loads.
+
+``make formal-faults`` repeats each proof on a copy of its RTL with one wrong
+enable, and the shadow was run once on a wrong copy of the sequencer:
+
+================ ================================================ ===============================
+check            wrong enable                                     fails at
+================ ================================================ ===============================
+``output``       skid gate on ``arrive`` alone                    output_equiv.sv line 97
+                                                                  (skid_data), step 9
+``regs``         capture gate on ``symbol_done`` for ``s2_done``  regs_equiv.sv line 147
+                                                                  (cpe_re), step 3
+``bist``         access gate on ``sampled_en`` for ``waiting_en`` bist_equiv.sv line 82
+                                                                  (access word), step 1
+shadow           ``coefficient_load = solving``                   sequencer_shadow.sv line 87,
+                                                                  coefficient copy 0 differs
+================ ================================================ ===============================
+
 Mutants
 -------
 
-``signoff run signoff/pnce.toml --only mutants -j 4`` on the working tree of this change
-draws 30 mutants over all modules and 20 in control logic, and took 211 s.
+``signoff run signoff/pnce.toml --only design,bench,coverage,mutants -j 4`` on the clock
+gates of revision B draws 30 mutants over all modules and 20 in control logic. The mutants
+took 347 s. Coverage in the same run is 99.7% of lines and 99.1% of branches.
 
 =============== ========== =====================
 draw            bar        caught
@@ -217,23 +283,20 @@ all             85%        28 of 30 (93.3%)
 control         70%        15 of 20 (75%)
 =============== ========== =====================
 
-One mutant in each draw changed only a RAM enable in scan mode, and the command set it aside
-and drew another. Two survivors of the last round are now caught:
-
-- ``u_core_reset.meta`` stuck at 1 (number 17) releases the core a cycle early, and the
-  release count catches it in every run.
-- The solver's scan drain ending at once (number 95, step_ready in ST_SCAN_DRAIN) drops b3
-  from the common shift, and test=cases catches it on upper_ici.
+One mutant in each draw (12 and 99) changed only a RAM's idle pins or scan mode, and the
+command set it aside and drew another. The survivor of the earlier run that cleared reg_rdata
+between acknowledges is not drawn again, since reg_rdata now loads only with an
+acknowledge.
 
 The survivors below are equivalent in everything that the specifications make observable.
 The command's proof did not settle them within its time, so each reason below was checked
 by reading the RTL.
 
-- Lane 1's clock gate with its test enable stuck at 1 (16) clocks the lane outside its
+- Lane 1's clock gate with its test enable stuck at 1 (15) clocks the lane outside its
   passes. Lane 1 is a pipeline with no other state, its results are taken only for
   operations issued in the same pass, and the P4 hold is raised only between S2 and P4,
   when the lane is idle. The extra clocks change power alone.
-- ``pass_copy_q`` without reset (30) keeps loading pass_next, which is PASS_INIT while the
+- ``pass_copy_q`` without reset (32) keeps loading pass_next, which is PASS_INIT while the
   sequencer is in reset, so a stale copy lasts only until the first edge of a reset of at
   least 4 cycles. The SRAM enables come from the sequencer's own pass register, not from the
   copies, and the datapath registers that load at that edge are refilled before any tone
@@ -243,10 +306,10 @@ by reading the RTL.
 - ``x1_mant`` and ``x1_shift`` loaded in every phase but 4 (93) are read in phase 1, when
   they hold the reciprocal's word of phase 0. The reciprocal has no enable and its input
   (point_power) is the same in phases 3 and 4, so the words of phases 4 and 0 are the same.
-- ``reg_rdata`` cleared while a request is in flight (98) changes reg_rdata only between
-  acknowledges. The interface specification defines reg_rdata only with reg_ack, and the
-  acknowledged values are unchanged.
-- The channel bank read in every phase of a slot (102) repeats the slot's address in a bank
+- ``core_write`` without reset (102) is read only together with core_req. core_req is
+  cleared by the core reset and rises only at an edge where a take also loads core_write,
+  so a stale value is never read.
+- The channel bank read in every phase of a slot (101) repeats the slot's address in a bank
   that the pass does not write, so the capture register holds the same word when it is
   used. The extra reads cost power only.
 - ``l31_im`` loaded on its result tag without the valid bit (106). The tag and its valid bit
