@@ -39,19 +39,12 @@ module pnce_handshake (
 
   // REGISTER SIDE HOLDING REGISTERS
   // No reset, so a register reset can never change what the core may still be copying.
-  logic hold_clk;
-
-  pnce_clock_gate u_hold_gate (
-    .clk    (reg_clk),
-    .enable (req_start && idle),
-    .scan_en(scan_en),
-    .gclk   (hold_clk)
-  );
-
-  always_ff @(posedge hold_clk) begin
-    hold_write <= req_write;
-    hold_addr <= req_addr;
-    hold_wdata <= req_wdata;
+  always_ff @(posedge reg_clk) begin
+    if (req_start && idle) begin
+      hold_write <= req_write;
+      hold_addr <= req_addr;
+      hold_wdata <= req_wdata;
+    end
   end
 
   // REGISTER SIDE LEVELS
@@ -80,21 +73,10 @@ module pnce_handshake (
     end
   end
 
-  // The gates of reset flops also open while their reset is low, so that a simulation
-  // that starts in reset still resets them.
-  logic done_clk;
-
-  pnce_clock_gate u_done_gate (
-    .clk    (reg_clk),
-    .enable ((req_level && ack_seen) || !reg_rst_n),
-    .scan_en(scan_en),
-    .gclk   (done_clk)
-  );
-
-  always_ff @(posedge done_clk or negedge reg_rst_n) begin
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       done_rdata <= '0;
-    end else begin
+    end else if (req_level && ack_seen) begin
       done_rdata <= hold_rdata;
     end
   end

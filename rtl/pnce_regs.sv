@@ -166,23 +166,14 @@ module pnce_regs
   end
 
   // READ DATA
-  // Like every gate of reset flops in this unit, it also opens while its reset is low,
-  // so that a simulation that starts in reset still resets them.
-  logic rdata_clk;
-
-  pnce_clock_gate u_rdata_gate (
-    .clk    (reg_clk),
-    .enable (((port_state == PORT_BUSY) && (req_done || req_abort)) || !reg_rst_n),
-    .scan_en(scan_en),
-    .gclk   (rdata_clk)
-  );
-
-  always_ff @(posedge rdata_clk or negedge reg_rst_n) begin
+  // The reg_clk registers stay on the port clock, since the clock tree balances only
+  // core_clk gates and these are boundary registers of the port.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
       reg_rdata <= '0;
-    end else if (req_done) begin
+    end else if ((port_state == PORT_BUSY) && req_done) begin
       reg_rdata <= (addr_q == ADDR_STATUS) ? (done_rdata | port_status) : done_rdata;
-    end else begin
+    end else if ((port_state == PORT_BUSY) && req_abort) begin
       reg_rdata <= '0;
     end
   end
