@@ -29,7 +29,7 @@ $(OUT)/1_synth.v: $(OUT)/inputs/synth.sha
 synth: $(OUT)/1_synth.v
 
 # FLOORPLAN
-STAMP_floorplan := $(OUT)/1_synth.v flow/floorplan.tcl flow/scan.tcl $(SETTINGS) $(SDC)
+STAMP_floorplan := $(OUT)/1_synth.v flow/floorplan.tcl flow/spares.tcl flow/scan.tcl $(SETTINGS) $(SDC)
 $(OUT)/inputs/floorplan.sha: $(OUT)/1_synth.v
 $(OUT)/2_floorplan.odb: $(OUT)/inputs/floorplan.sha
 	$(STAGE) 2_floorplan $(OPENROAD) flow/floorplan.tcl
@@ -67,7 +67,8 @@ check-floorplan: $(OUT)/2_floorplan.odb $(PLACED_DB)
 	  $(OPENROAD) scripts/check_floorplan.tcl | grep -E '^(ok|FAIL|FLOORPLAN)'; exit $${PIPESTATUS[0]}
 
 # Every damaged copy of the placed database must fail the check with its own message.
-FAULTS := rotated_macro moved_pin cut_chain plain_flop topmetal2 signal_topmetal2
+FAULTS := rotated_macro moved_pin cut_chain plain_flop topmetal2 signal_topmetal2 \
+  clocked_spare unchained_flop missing_spare_group open_spare_input
 check-floorplan-faults: $(OUT)/2_floorplan.odb $(PLACED_DB)
 	@mkdir -p $(TEST_DIR)/faults
 	for fault in $(FAULTS); do \

@@ -351,9 +351,12 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
        stage stops and sign-off ``constrained`` (check_setup clean) fails too. The plan only
        exempts the project's floorplan and scan check.
      - high
-     - The spare flops are clocked from core_clk and stitched into their region's chain,
-       and their clock power is counted (Power, Spare cells). The spare gates are tried
-       against structure, equiv and rtl on the first placed and routed databases
+     - The spare flops stay unclocked and out of the chains, as the plan first had it, and
+       only they are exempted: stitching, the project's scan and floorplan check and the
+       scan shift count skip flops named ``spare_*`` whose CLK is on a tie-low, and the
+       placement stage's constraint check leaves out exactly their clock pins. Sign-off's
+       early run on the placed database passes constrained with them. Should the final
+       sign-off refuse them, they are clocked and stitched instead
      - The CI flow through global placement with the spare step in place, and
        ``signoff run --early`` with ``--only structure,equiv,constrained`` on the first
        placed database.

@@ -98,6 +98,78 @@ on the south edge). A read issued at cycle t returns on bist_rdata at t + 6. An 
 needs core_rst_n low at its own edge, the three edges before it and the edge after it;
 the interface specification gives the full rule.
 
+Spare cells
+-----------
+
+From revision B the block carries 49 groups of spare cells, so that a later change can
+be made in metal alone. The floorplan stage creates them and places them on row sites
+with the status FIRM, so placement, the clock tree and repair leave them where they are.
+Every input of a spare is tied low by a tie-low cell of its own group (sg13g2_tielo, at
+most 8 pins each), the flops' RESET_B is tied high by the group's sg13g2_tiehi, and every
+output is open. The spares, their ties and the tie nets are marked dont_touch, so that
+repair_tie_fanout and later repairs neither merge nor replace them. An ECO takes a spare
+by clearing that mark, moving the pins that it needs off the tie nets and routing them.
+
+Each group holds the same 18 cells, 279.4 um2, in five rows of 21.6 um:
+
+=========== ================================ ===============
+kind        cell                             per group
+=========== ================================ ===============
+flop        sg13g2_sdfrbp_1                  2
+nand        sg13g2_nand2_1, sg13g2_nand2_2   2, 1
+nor         sg13g2_nor2_1, sg13g2_nor2_2     2, 1
+inv         sg13g2_inv_1, sg13g2_inv_2       1, 1
+mux         sg13g2_mux2_1                    1
+xor         sg13g2_xor2_1                    1
+buf         sg13g2_buf_2                     1
+tielo       sg13g2_tielo                     4
+tiehi       sg13g2_tiehi                     1
+=========== ================================ ===============
+
+A cell is named ``spare_<region>_<group>_<kind>_<n>`` (for example
+``spare_band_12_mux_0``), its tie nets ``spare_<region>_<group>_low_<n>`` and
+``spare_<region>_<group>_high_0``. The groups follow the data flow, and every placed cell
+lies within 150 um of a group's centre. The positions are the lower-left corners of the
+groups in die coordinates (um), as the floorplan stage places them:
+
+====== ====== ============================================== =================================
+region groups position                                       units nearby
+====== ====== ============================================== =================================
+band   32     x 99.36, 299.52, 500.16, 700.32, 900.48,       lanes, solver, reciprocal,
+              1101.12, 1301.28, 1501.44 by y 302.40, 498.96, sequencer
+              695.52, 892.08 (band_0 at the south-west,
+              numbered northwards, then eastwards)
+south  8      y 34.02, x 79.68, 298.56, 498.24, 697.92,      register file, resets, register
+              897.60, 1097.76, 1297.44, 1497.12              port, clock root, BIST and scan
+                                                             boundary registers
+east   6      x 1689.60, y 94.50, 283.50, 468.72, 653.94,    slicer, output stage
+              842.94, 1028.16
+west   3      x 11.04, y 215.46, 597.24, 975.24              intake, beside the tone pins
+====== ====== ============================================== =================================
+
+The spares take 13,692 um2 in 882 cells, 1.46% of release 1.2's final cell area
+(939,322 um2). They raise the starting utilization from 54.05% to 54.74% in the fixed
+core (``make floorplan`` on revision B with this change), above the specification's 54%
+by more than the floorplan check allows (0.5 points). The outline is kept and no cell is
+added or removed to meet it. The clock gating planned for revision B takes a hold
+multiplexer (18.1 um2) off each register that it gates, so the start comes back within
+the limit once about 270 registers are gated.
+
+The spare flops are outside the scan chains, with CLK, D, SCD and SCE tied low, so they
+load neither the clock tree nor the chains and draw no clock power. The scan stitching,
+the floorplan check, the scan shift simulation and the placement stage's constraint check
+pass over them only while the flop is named ``spare_*`` and its CLK is on a tie-low. A
+spare flop that an ECO takes into use must therefore get a leaf of its region's clock,
+SCE from scan_en, and a place in its region's chain, and the checks then count it as a
+chain member.
+
+A hard placement blockage of 8 rows by 60 um (1,814 um2, room for 24 sg13g2_sdfrbp_1)
+keeps sites free in the south channel beside the register file, centred under the
+register port pins, from (103.68, 26.46) to (163.68, 56.70). It is kept through
+placement, the clock tree and the repair at global routing, and removed just before the
+fill cells go in, so that only fill occupies those sites in the final layout. No spare
+lies in it. An ECO that needs new flops near the register file removes the fill there.
+
 Blockages
 ---------
 

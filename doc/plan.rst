@@ -540,11 +540,14 @@ groups on row sites and fixes them, so that the starting utilization counts them
 steps leave them alone. Their inputs are tied low within the group, the flops' RESET_B
 high, and their outputs are open. Names begin with ``spare_`` and carry the region.
 
-The spare flops are clocked from core_clk and stitched into their region's scan chain like
-any other flop. A flop with its clock pin tied would be an unclocked register pin, which
-the flow's constraint check and sign-off's both fail. Each costs about 6 uW of clock
-power, which the power figure counts. The integration notes list the groups for the next
-ECO.
+The spare flops have their clock, data, scan data and scan enable pins tied low and stay
+out of the scan chains, since a clocked spare would load a leaf and burn about 6 uW of clock
+power for no function. The ECO that uses one connects it to its nearest leaf and chain.
+Exactly the flops named ``spare_*`` whose clock pin is on a tie-low are left out of the
+stitching, of the project's floorplan and scan check and of the scan shift count. The
+placement stage's constraint check leaves out their clock pins alone and still fails on
+any other unclocked pin, and sign-off's early run accepts them. The integration notes list
+the groups for the next ECO.
 
 ECO 1 found no free site near the register file for its 48 scan flops. A strip of about
 60 um beside the register file's placed centre is therefore kept free of logic through

@@ -11,20 +11,8 @@ remove_buffers
 # SCAN FLOPS
 replace_scan_flops
 
-# CORE SIZE
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
-  } else {
-    set cell_area [expr {$cell_area + $area}]
-  }
-}
 
 # OUTLINE
 # Fixed at the RTL freeze, so the macro rows are only checked against it.
@@ -181,6 +169,25 @@ set_io_pin_constraint -group -order -pin_names $bist_pins \
   -region bottom:[span [expr {$west_x + 260}] [expr {$core_x + $core_width - $east_column}]]
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
 
+# SPARE CELLS
+source flow/spares.tcl
+
+# CORE SIZE
+# The outline is fixed, so the areas only give the starting utilization,
+# spare cells included.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set spare_total [tcl::mathop::+ {*}[dict values $spare_area]]
+
 # REPORT
 set report [open $report_dir/floorplan.txt w]
 puts $report [format "%-28s %10.1f" "cell area um2" $cell_area]
@@ -189,9 +196,18 @@ puts $report [format "%-28s %10.2f x %.2f" "core um" $core_width $core_height]
 puts $report [format "%-28s %10.2f x %.2f" "die um" [expr {[[$block getDieArea] dx] / double($dbu)}] [expr {[[$block getDieArea] dy] / double($dbu)}]]
 puts $report [format "%-28s %10.2f" "aspect" [expr {$core_width / $core_height}]]
 puts $report [format "%-28s %10.2f (target %.0f)" "utilization %" [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [expr {100 * $core_utilization}]]
+puts $report [format "%-28s %10.2f" "utilization without spares %" [expr {100 * ($cell_area - $spare_total + $macro_area) / ($core_width * $core_height)}]]
 puts $report [format "%-28s %10.2f" "row gap um" $row_gap]
 puts $report [format "%-28s %10.2f" "east column um" [expr {$core_width - $row_west_margin - $row_length - 2 * $row_gap}]]
 puts $report [format "%-28s %10.2f" "band height um" [expr {$band_high - $band_low}]]
+foreach region $spare_regions {
+  puts $report [format "%-28s %10.1f in %d groups" "spare area $region um2" [dict get $spare_area $region] [dict get $index_of $region]]
+}
+puts $report [format "%-28s %10.1f (%d cells)" "spare area um2" $spare_total $spare_count]
+puts $report [format "%-28s %10s %.2f %.2f %.2f %.2f (%d rows, %.1f um2)" "reserved sites um" "" \
+  $reserve_left $reserve_bottom $reserve_right $reserve_top $spare_reserve_rows \
+  [expr {($reserve_right - $reserve_left) * ($reserve_top - $reserve_bottom)}]]
+puts $report [spare_status $block]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   lassign [$inst getLocation] x y

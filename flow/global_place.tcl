@@ -24,6 +24,32 @@ global_connect
 sta::redirect_string_begin
 check_setup -verbose
 set setup_report [sta::redirect_string_end]
+
+# Spare flops have their clock pins tied low and are listed as unclocked. Those
+# pins alone are taken out of the report, and a heading left with no pin under
+# it goes too.
+set block [ord::get_db_block]
+set lines {}
+set spare_clocks 0
+foreach line [split $setup_report \n] {
+  if {[regexp {^\s+(\S+)/CLK$} $line -> name]} {
+    set inst [$block findInst [string map {\\ {}} $name]]
+    if {$inst ne "NULL" && [is_spare_flop $inst]} {
+      incr spare_clocks
+      continue
+    }
+  }
+  lappend lines $line
+}
+set filtered {}
+for {set i 0} {$i < [llength $lines]} {incr i} {
+  set line [lindex $lines $i]
+  if {[string match {Warning: There * unclocked register/latch pin*} $line] &&
+      ![string match {  *} [lindex $lines [expr {$i + 1}]]]} continue
+  lappend filtered $line
+}
+set setup_report [join $filtered \n]
+utl::info FLW 41 "Left $spare_clocks tied clock pins of spare flops out of the unclocked list."
 set report [open $report_dir/global_place_check_setup.txt w]
 puts -nonewline $report $setup_report
 close $report

@@ -112,3 +112,73 @@ proc remove_buffer_chains {} {
   }
   return [llength $names]
 }
+
+# SPARE CELLS
+# A spare is tied when every input is on a tie of its own group (RESET_B on a
+# tie-high, the rest on a tie-low) and no output has a load.
+proc spare_tied {inst group kind} {
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] in {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {[$mterm getIoType] eq "OUTPUT"} {
+      if {$kind in {tielo tiehi}} {
+        if {$net eq "NULL"} {
+          return 0
+        }
+      } elseif {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+          return 0
+        }
+        foreach other [$net getITerms] {
+          if {[$other isInputSignal]} {
+            return 0
+          }
+        }
+      }
+      continue
+    }
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set tie [expr {[$mterm getName] eq "RESET_B" ? "tiehi" : "tielo"}]
+    set driven 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [string match ${group}_${tie}_* [[$other getInst] getName]]} {
+        set driven 1
+      }
+    }
+    if {!$driven} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# One report line: spares, how many are fixed and tied, and with a reference
+# (name to location and orientation) how many are still where it had them.
+proc spare_status {block {reference {}}} {
+  set total 0
+  set fixed 0
+  set tied 0
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_[a-z]+_[0-9]+)_([a-z]+)_[0-9]+$} [$inst getName] -> group kind]} continue
+    incr total
+    if {[$inst getPlacementStatus] in {FIRM LOCKED}} {
+      incr fixed
+    }
+    if {[spare_tied $inst $group $kind]} {
+      incr tied
+    }
+    if {[dict exists $reference [$inst getName]] &&
+        [dict get $reference [$inst getName]] eq [list {*}[$inst getLocation] [$inst getOrient]]} {
+      incr kept
+    }
+  }
+  set line [format "%-28s %10d, fixed %d, tied %d" "spare cells" $total $fixed $tied]
+  if {[dict size $reference]} {
+    append line [format ", in place %d of %d" $kept [dict size $reference]]
+  }
+  return $line
+}

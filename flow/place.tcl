@@ -107,4 +107,20 @@ foreach {class from to} $path_classes {
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/place_electrical.txt
 
+# SPARE CELLS
+# Held against the floorplan, where they were placed.
+set floorplan_db [odb::dbDatabase_create]
+odb::read_db $floorplan_db $build_dir/2_floorplan.odb
+set spare_places {}
+foreach inst [[[$floorplan_db getChip] getBlock] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
+odb::dbDatabase_destroy $floorplan_db
+set report [open $report_dir/place_timing.txt a]
+puts $report ""
+puts $report [spare_status $block $spare_places]
+close $report
+
 write_db $build_dir/4_place.odb

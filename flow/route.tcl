@@ -137,6 +137,13 @@ if {$stage eq "global"} {
 
   # FILLER CELLS
   # Plain fill only, since the kit's decap cells break M1.b next to some wires.
+  # The hard blockage that has kept the register file's reserved sites empty
+  # since the floorplan goes now, so that only fill takes them.
+  foreach blockage [[ord::get_db_block] getBlockages] {
+    if {![$blockage isSoft]} {
+      odb::dbBlockage_destroy $blockage
+    }
+  }
   filler_placement $filler_cells
   global_connect
   check_placement -verbose

@@ -29,6 +29,25 @@ proc is_scan_flop {inst} {
   return [expr {[$inst findITerm SCE] ne "NULL" && [$inst findITerm SCD] ne "NULL"}]
 }
 
+# Spare flops stay out of the chains and off the clock to save the tree's loads
+# and power. Only a flop named spare_* whose CLK is on a tie-low counts as one,
+# so a spare that an ECO has clocked is stitched and checked like any other.
+proc is_spare_flop {inst} {
+  if {![string match spare_* [$inst getName]] || ![is_scan_flop $inst]} {
+    return 0
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq [lindex $::tie_low 0]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # OpenROAD's own scan_replace fails on IHP once the grid exists, and
 # execute_dft_plan can mix clocks in a chain, so both steps are done by odb.
 proc replace_scan_flops {} {
@@ -254,7 +273,7 @@ proc stitch_scan_chains {} {
   set core {}
   set register {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![is_scan_flop $inst]} continue
+    if {![is_scan_flop $inst] || [is_spare_flop $inst]} continue
     switch [flop_clock_port $inst] {
       core_clk { lappend core $inst }
       reg_clk { lappend register $inst }

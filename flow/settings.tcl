@@ -65,6 +65,28 @@ set site_width 0.48
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal4
 
+# SPARE CELLS
+# Kind, master and count of one group. Every input is tied low, and the flops'
+# RESET_B high.
+set spare_cells {
+  flop sg13g2_sdfrbp_1 2
+  nand sg13g2_nand2_1  2
+  nand sg13g2_nand2_2  1
+  nor  sg13g2_nor2_1   2
+  nor  sg13g2_nor2_2   1
+  inv  sg13g2_inv_1    1
+  inv  sg13g2_inv_2    1
+  mux  sg13g2_mux2_1   1
+  xor  sg13g2_xor2_1   1
+  buf  sg13g2_buf_2    1
+}
+set spare_regions {band south east west}
+set spare_reach 150.0              ;# from any cell to the nearest group
+set spare_group_width 22.0
+set spare_tie_loads 8              ;# Liberty fanout limit
+set spare_reserve_rows 8           ;# free sites beside the register file
+set spare_reserve_width 60.0
+
 # SCAN
 set core_chains 8
 set scan_out_buffer sg13g2_buf_2

@@ -76,6 +76,12 @@ if {$aspect < 1.5 || $aspect > 1.7} {
 } else {
   pass [format "core %.1f x %.1f um, aspect %.2f" [um [$core dx]] [um [$core dy]] $aspect]
 }
+set spare_places {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    dict set spare_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient]]
+  }
+}
 odb::dbDatabase_destroy $floorplan_db
 
 # PLACED DESIGN
@@ -273,7 +279,7 @@ foreach inst [$block getInsts] {
       fail "[$inst getName] is a plain flop ($master)"
     }
   }
-  if {[is_scan_flop $inst]} {
+  if {[is_scan_flop $inst] && ![is_spare_flop $inst]} {
     dict set flops [$inst getName] $inst
   }
 }
@@ -360,9 +366,227 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 set unchained [expr {[dict size $flops] - [dict size $chained]}]
 if {$unchained} {
+  set listed 0
+  foreach {name inst} $flops {
+    if {![dict exists $chained $name] && [incr listed] <= 5} {
+      fail "$name is a scan flop in no chain"
+    }
+  }
   fail "$unchained scan flops in no chain"
 } else {
   pass "all [dict size $flops] scan flops in chains"
+}
+
+# SPARE CELLS
+# Regions follow from the macro rows. A group belongs to the region that holds
+# its centre.
+set rows_west [$core xMax]
+set rows_east [$core xMin]
+set south_bottom [$core yMax]
+set south_top [$core yMin]
+set north_bottom [$core yMax]
+foreach inst $macros {
+  set box [$inst getBBox]
+  set rows_west [expr {min($rows_west, [$box xMin])}]
+  set rows_east [expr {max($rows_east, [$box xMax])}]
+  if {[$box yMin] < ([$core yMin] + [$core yMax]) / 2} {
+    set south_bottom [expr {min($south_bottom, [$box yMin])}]
+    set south_top [expr {max($south_top, [$box yMax])}]
+  } else {
+    set north_bottom [expr {min($north_bottom, [$box yMin])}]
+  }
+}
+proc region_of {x y} {
+  if {$x > $::rows_east} {
+    return east
+  } elseif {$y < $::south_bottom} {
+    return south
+  } elseif {$x < $::rows_west} {
+    return west
+  } elseif {$y > $::south_top && $y < $::north_bottom} {
+    return band
+  }
+  return ""
+}
+
+proc content {counts} {
+  set items {}
+  dict for {key count} $counts {
+    lappend items "$count $key"
+  }
+  return [join [lsort $items] {, }]
+}
+set expected {}
+foreach {kind master count} $spare_cells {
+  dict incr expected "$kind $master" $count
+}
+set expected [content $expected]
+set groups {}
+set spare_area 0.0
+set spare_total 0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![regexp {^spare_([a-z]+)_([0-9]+)_([a-z]+)_[0-9]+$} [$inst getName] -> region index kind]} continue
+  dict lappend groups ${region}_$index $inst
+  set spare_area [expr {$spare_area + $area}]
+  incr spare_total
+}
+set damaged 0
+proc spare_fail {message} {
+  if {[incr ::damaged] <= 5} {
+    fail $message
+  }
+}
+set group_centres {}
+set region_groups {}
+dict for {group insts} $groups {
+  set found {}
+  set xs {}
+  set ys {}
+  foreach inst $insts {
+    set name [$inst getName]
+    regexp {^spare_[a-z]+_[0-9]+_([a-z]+)_[0-9]+$} $name -> kind
+    set master [[$inst getMaster] getName]
+    if {$kind ni {tielo tiehi}} {
+      dict incr found "$kind $master"
+    }
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED}} {
+      spare_fail "$name is [$inst getPlacementStatus], not fixed"
+    }
+    if {![dict exists $spare_places $name]} {
+      spare_fail "$name was not placed at the floorplan"
+    } elseif {[dict get $spare_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+      spare_fail "$name moved from [dict get $spare_places $name] to [list {*}[$inst getLocation] [$inst getOrient]]"
+    }
+    foreach iterm [$inst getITerms] {
+      set mterm [$iterm getMTerm]
+      set net [$iterm getNet]
+      set pin [$mterm getName]
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} {
+          spare_fail "$name supply pin $pin is not on a [string tolower [$mterm getSigType]] net"
+        }
+        continue
+      }
+      if {[$mterm getIoType] eq "OUTPUT"} {
+        if {$kind in {tielo tiehi}} {
+          if {$net eq "NULL"} {
+            spare_fail "$name output $pin drives nothing"
+          }
+        } elseif {$net ne "NULL" && [llength [net_loads $net]]} {
+          spare_fail "$name output $pin has a load"
+        }
+        continue
+      }
+      set tie [expr {$pin eq "RESET_B" ? "tiehi" : "tielo"}]
+      set level [expr {$pin eq "RESET_B" ? "high" : "low"}]
+      set driver ""
+      if {$net ne "NULL"} {
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal]} {
+            set driver [[$other getInst] getName]
+          }
+        }
+      }
+      if {![string match spare_${group}_${tie}_* $driver]} {
+        spare_fail "$name input $pin is not tied $level in its group"
+      }
+    }
+    set box [$inst getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  if {[content $found] ne $expected} {
+    spare_fail "spare group $group holds [content $found], expected $expected"
+  }
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  regexp {^([a-z]+)_} $group -> named
+  set region [region_of $x $y]
+  if {$region ne $named} {
+    spare_fail [format "spare group %s lies in the '%s' region at %.1f %.1f" $group $region [um $x] [um $y]]
+  }
+  dict lappend region_groups $region $group
+  lappend group_centres [list $x $y]
+}
+foreach region $spare_regions {
+  if {![dict exists $region_groups $region]} {
+    fail "no spare group in the $region region"
+  }
+}
+if {$damaged} {
+  fail "$damaged faults in spare cells"
+}
+
+# Every cell within reach of a group, judged on a grid of 10 um bins.
+set bin [expr {round(10.0 * $dbu)}]
+set bins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [string match spare_* [$inst getName]] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  dict set bins "[expr {([$box xMin] + [$box xMax]) / 2 / $bin}] [expr {([$box yMin] + [$box yMax]) / 2 / $bin}]" 1
+}
+set farthest 0.0
+set far_bin ""
+foreach key [dict keys $bins] {
+  lassign $key bx by
+  set x [expr {($bx + 0.5) * $bin}]
+  set y [expr {($by + 0.5) * $bin}]
+  set nearest inf
+  foreach centre $group_centres {
+    set distance [expr {hypot([lindex $centre 0] - $x, [lindex $centre 1] - $y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+    }
+  }
+  if {$nearest > $farthest} {
+    set farthest $nearest
+    set far_bin [list [um $x] [um $y]]
+  }
+}
+set farthest [um $farthest]
+if {$farthest > $spare_reach} {
+  fail [format "cells at %.0f %.0f lie %.1f um from the nearest spare group, over %.0f" {*}$far_bin $farthest $spare_reach]
+}
+if {!$damaged && [dict size $region_groups] == [llength $spare_regions] && $farthest <= $spare_reach} {
+  set counts {}
+  foreach region $spare_regions {
+    lappend counts "[llength [dict get $region_groups $region]] $region"
+  }
+  pass [format "spares: %d groups (%s), %d cells, %.1f um2 (%.2f%% of cell area), fixed and tied, every cell within %.1f um" \
+    [dict size $groups] [join $counts {, }] $spare_total $spare_area [expr {100 * $spare_area / $cell_area}] $farthest]
+}
+
+# Sites beside the register file stay free: the hard blockage in the south
+# channel holds no cell.
+set reserves 0
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  if {[$box yMax] > $south_bottom} continue
+  incr reserves
+  set inside 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$cell xMin] < [$box xMax] && [$box xMin] < [$cell xMax] && [$cell yMin] < [$box yMax] && [$box yMin] < [$cell yMax]} {
+      incr inside
+    }
+  }
+  set rows [expr {round(double([$box getDY]) / round($row_height * $dbu))}]
+  if {$inside} {
+    fail [format "%d cells in the reserved sites at %.1f %.1f" $inside [um [$box xMin]] [um [$box yMin]]]
+  } elseif {$rows < $spare_reserve_rows || [um [$box getDX]] < $spare_reserve_width - $site_width} {
+    fail [format "reserved sites %.1f x %.1f um, expected %d rows by %.0f um" [um [$box getDX]] [um [$box getDY]] $spare_reserve_rows $spare_reserve_width]
+  } else {
+    pass [format "reserved sites %.1f x %.1f um (%d rows) at %.1f %.1f hold no cell" [um [$box getDX]] [um [$box getDY]] $rows [um [$box xMin]] [um [$box yMin]]]
+  }
+}
+if {!$reserves} {
+  fail "no reserved sites in the south channel"
 }
 
 # ROUTING LAYERS

@@ -25,7 +25,22 @@ done
 yosys -q -l "$work/srams.log" -p "$sram_libs write_verilog -noattr -blackboxes $work/srams.v"
 
 # SCAN FLOPS
-flops=$(grep -cE '^\s*sg13g2_sdf[a-z0-9_]+\s' "$netlist" || true)
+# Spare flops (named spare_*) whose clock is on a tie-low stay out of the
+# chains, so they are not counted. A clocked spare counts like any flop.
+flops=$(awk -v RS=';' '
+  function pin(name) {
+    if (!match($0, "[.]" name "[(][^)]*[)]")) return ""
+    value = substr($0, RSTART + length(name) + 2, RLENGTH - length(name) - 3)
+    gsub(/[ \t\n]/, "", value)
+    return value
+  }
+  $1 == "sg13g2_tielo" { low[pin("L_LO")] = 1 }
+  $1 ~ /^sg13g2_sdf/ { count++; name[count] = $2; clock[count] = pin("CLK") }
+  END {
+    total = 0
+    for (i = 1; i <= count; i++) if (!(name[i] ~ /^spare_/ && clock[i] in low)) total++
+    print total + 0
+  }' "$netlist")
 if [ "$flops" -eq 0 ]; then
   echo "SCAN FAIL: $netlist has no scan flops"
   exit 1

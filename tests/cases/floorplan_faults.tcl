@@ -6,6 +6,10 @@
 # plain_flop: is a plain flop
 # topmetal2: has a shape on TopMetal2
 # signal_topmetal2: is routed on TopMetal2
+# clocked_spare: spare_band_0_flop_0 is a scan flop in no chain
+# unchained_flop: is a scan flop in no chain
+# missing_spare_group: from the nearest spare group, over
+# open_spare_input: spare_south_0_mux_0 input S is not tied low in its group
 source flow/settings.tcl
 read_db $::env(PLACED_DB)
 set block [ord::get_db_block]
@@ -34,7 +38,8 @@ switch $::env(FAULT) {
   cut_chain {
     foreach inst [$block getInsts] {
       set scd [$inst findITerm SCD]
-      if {$scd ne "NULL" && [$scd getNet] ne "NULL" && ![llength [[$scd getNet] getBTerms]]} {
+      if {$scd ne "NULL" && [$scd getNet] ne "NULL" && ![llength [[$scd getNet] getBTerms]] &&
+          ![string match spare_* [$inst getName]]} {
         $scd disconnect
         break
       }
@@ -82,6 +87,56 @@ switch $::env(FAULT) {
     $encoder addPoint [$core xMin] [$core yMin]
     $encoder addPoint [expr {[$core xMin] + 10 * $dbu}] [$core yMin]
     $encoder end
+  }
+  clocked_spare {
+    set spare [$block findInst spare_band_0_flop_0]
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sg13g2_sdfrbpq_1"} {
+        set clock [[$inst findITerm CLK] getNet]
+        break
+      }
+    }
+    $spare setDoNotTouch false
+    [[$spare findITerm CLK] getNet] setDoNotTouch false
+    [$spare findITerm CLK] disconnect
+    [$spare findITerm CLK] connect $clock
+  }
+  unchained_flop {
+    # The flop's successor takes its scan input, so the chain stays whole.
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "sg13g2_sdfrbpq_1" || [[$inst findITerm SCD] getNet] eq "NULL"} continue
+      set next ""
+      foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SCD"} {
+          set next $iterm
+        }
+      }
+      if {$next eq ""} continue
+      set previous [[$inst findITerm SCD] getNet]
+      [$inst findITerm SCD] disconnect
+      $next disconnect
+      $next connect $previous
+      break
+    }
+  }
+  missing_spare_group {
+    foreach inst [$block getInsts] {
+      if {[string match spare_band_12_* [$inst getName]]} {
+        foreach iterm [$inst getITerms] {
+          if {[$iterm getNet] ne "NULL"} {
+            [$iterm getNet] setDoNotTouch false
+          }
+        }
+        $inst setDoNotTouch false
+        odb::dbInst_destroy $inst
+      }
+    }
+  }
+  open_spare_input {
+    set spare [$block findInst spare_south_0_mux_0]
+    $spare setDoNotTouch false
+    [[$spare findITerm S] getNet] setDoNotTouch false
+    [$spare findITerm S] disconnect
   }
   default {
     error "unknown fault $::env(FAULT)"
