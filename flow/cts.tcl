@@ -372,16 +372,45 @@ close $report
 
 # The net names go in as plain words, since list braces around an escaped
 # name make the tree builder miss the net.
+# The tree is built of buf_8 alone. Offered buf_16, the builder took it for
+# 870 leaves of 6.2 pins and 118 um on average in r15, where buf_8 kept
+# typical clock-pin slew near 125 ps; buf_4 reached 193 ps against 150.
 clock_tree_synthesis \
   -clk_nets [join $tree_nets " "] \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -root_buf sg13g2_buf_16 \
+  -buf_list sg13g2_buf_8 \
+  -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
   -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 \
   -distance_between_buffers 200 \
   -apply_ndr none \
   -repair_clock_nets
+
+# WIDE TREE BUFFERS
+# A leaf cluster (8 clock pins of 2.75 fF within 60 um) loads its buffer with
+# about 48 fF at the slow corner, and at most about 60 fF. A buffer with more
+# on its net drives long wire, an inner level or a leaf stretched past a macro,
+# and there buf_8 was 0.06 to 0.08 ns slower than buf_16 per stage (0.21 ns at
+# 90 to 150 fF), which put the deep gated trees 0.1 ns later. Such buffers are
+# swapped to buf_16.
+set wide_cell sg13g2_buf_16
+set wide_load 0.060                ;# pF, slow corner
+# The estimator leaves ideal clock nets without wire, so the clocks are
+# propagated before it runs.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set wide {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
+  if {[sta::Net_capacitance $net [sta::find_scene slow] max] > $wide_load * 1e-12} {
+    lappend wide $inst
+  }
+}
+foreach inst $wide {
+  $inst swapMaster [[ord::get_db] findMaster $wide_cell]
+}
+utl::info FLW 41 "Swapped [llength $wide] tree buffers with over [expr {$wide_load * 1e3}] fF to $wide_cell."
 detailed_placement
 
 # SRAM CLOCK PINS
@@ -531,9 +560,9 @@ detailed_placement
 # slower, and moving strip registers to a sibling on the leaf's feed net (r08)
 # hung the detour on the feed and put a port register 0.43 ns late.
 # Each leaf net's strip loads now go, in groups of nearby pins, to a buffer in
-# the strip at the group's centre. The group buffers hang on a buffer of the
-# leaf's own kind that drives the detour wire alone, so that the loads above
-# the row keep a short net. That buffer sits beside the leaf's own driver, on
+# the strip at the group's centre. The group buffers hang on a buf_16 that
+# drives the detour wire alone, so that the loads above the row keep a short
+# net. That buffer sits beside the leaf's own driver, on
 # the driver's input net, so that the strip registers keep the stage count of
 # their neighbours; where that net is a wide-rule trunk net or has eight loads,
 # it sits beside the leaf on the leaf's input net, and where that is full too or
@@ -546,6 +575,7 @@ detailed_placement
 # the siblings one level up where they can go, 68 ps, skew 0.460 ns, insertion
 # 2.501 ns and the worst port register 0.250 ns from the mean.
 set strip_cell sg13g2_buf_8
+set strip_feed_cell sg13g2_buf_16
 set strip_group_um 120.0
 set strip_bottom $core_top
 foreach inst [$block getInsts] {
@@ -595,7 +625,7 @@ foreach net [$block getNets] {
     set parent [[[$upper getInst] findITerm A] getNet]
   }
   if {$parent ne "NULL" && [$parent getNonDefaultRule] eq "NULL" && [llength [clock_loads $parent]] < 8} {
-    set sibling [odb::dbInst_create $block [$leaf getMaster] clock_strip_[incr strip_index]]
+    set sibling [odb::dbInst_create $block [[ord::get_db] findMaster $strip_feed_cell] clock_strip_[incr strip_index]]
     $sibling setLocation {*}[[$upper getInst] getLocation]
     $sibling setPlacementStatus PLACED
     [$sibling findITerm A] connect $parent
@@ -604,7 +634,7 @@ foreach net [$block getNets] {
     [$sibling findITerm X] connect $source
     incr strip_upper
   } elseif {$above > 0 && [llength [clock_loads $feed]] < 8} {
-    set sibling [odb::dbInst_create $block [$leaf getMaster] clock_strip_[incr strip_index]]
+    set sibling [odb::dbInst_create $block [[ord::get_db] findMaster $strip_feed_cell] clock_strip_[incr strip_index]]
     $sibling setLocation {*}[$leaf getLocation]
     $sibling setPlacementStatus PLACED
     [$sibling findITerm A] connect $feed
