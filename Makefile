@@ -44,7 +44,7 @@ $(OUT)/3_pdn.odb: $(OUT)/inputs/pdn.sha
 pdn: $(OUT)/3_pdn.odb
 
 # GLOBAL PLACEMENT AND SCAN
-STAMP_global_place := $(OUT)/3_pdn.odb flow/global_place.tcl flow/scan.tcl flow/parasitics.tcl $(SETTINGS) $(SDC)
+STAMP_global_place := $(OUT)/3_pdn.odb flow/global_place.tcl flow/scan.tcl flow/ties.tcl flow/parasitics.tcl $(SETTINGS) $(SDC)
 $(OUT)/inputs/global_place.sha: $(OUT)/3_pdn.odb
 $(OUT)/4_1_global_place.odb: $(OUT)/inputs/global_place.sha
 	$(STAGE) 4_1_global_place $(OPENROAD) flow/global_place.tcl

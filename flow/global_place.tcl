@@ -15,8 +15,23 @@ global_placement -density $place_density -timing_driven -routability_driven -pad
 stitch_scan_chains
 
 # TIE CELLS
+# Synthesis leaves one tie per pin, 4,852 in r15, most of them on the RESET_B
+# pins of flops without a reset. Once the loads are placed, up to eight pins
+# (the Liberty fanout limit) within 50 um share one tie.
 repair_tie_fanout -separation 10 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -separation 10 [lindex $tie_low 0]/[lindex $tie_low 1]
+source flow/ties.tcl
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set report [open $report_dir/global_place_ties.txt w]
+puts $report [format "%-14s %6s %12s %12s %14s %14s" tie pins "ties before" "ties after" "um2 before" "um2 after"]
+foreach tie [list $tie_high $tie_low] {
+  set master [[ord::get_db] findMaster [lindex $tie 0]]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu) / $dbu}]
+  lassign [share_ties [$master getName] 50.0] before after removed pins
+  puts $report [format "%-14s %6d %12d %12d %14.0f %14.0f" [$master getName] $pins $before $after \
+    [expr {$before * $area}] [expr {$after * $area}]]
+}
+close $report
 global_connect
 
 # CONSTRAINT CHECK
