@@ -43,20 +43,33 @@ if {[remove_buffer_chains]} {
 # tightest in the design, and repair met them with drivers far from the macro:
 # in r07 buf_2 cells 480 to 500 um away drove tone_banks[1] A_DIN[11] and
 # channel_banks[0] A_BIST_DIN[44] to 0.63 and 0.70 ns once routed, and
-# channel_banks[0] A_DOUT[32] drove 230 um to its register, 71 fF. A signal pin
-# whose driver, or for an output whose farthest load, is more than
-# sram_reach_um away gets a buffer beside the pin, so that the long wire hangs on
-# a standard cell and the macro sees a short one.
-set sram_reach_um 100.0
+# channel_banks[0] A_DOUT[32] drove 230 um to its register, 71 fF. A pin whose
+# driver, or for an output whose farthest load, stands more than 100 um away
+# gets a buffer beside it, so that the long wire hangs on a standard cell,
+# where the estimated wire would take the pin past half of its limit or where
+# setup needs it. r15 buffered every such pin (538), and bypassing them all
+# left 53 over a limit or short of setup.
+# For an output (A_DOUT) half the limit is 32 fF, which the estimated wire
+# (0.194 fF/um x 1.12) reaches at sram_reach_um, 147 um. For an input it is
+# 0.3 ns: a unit-strength driver gets there at about 45 fF and a buf_2 at about
+# 90 fF, 200 and 400 um of wire, so the timer's slew at the pin decides, with
+# the actual driver and the whole net.
+set sram_pin_cap_limit 0.064
+set sram_pin_slew_limit 0.595
+set sram_reach_um [expr {0.5 * $sram_pin_cap_limit / ([lindex $signal_wire_rc 1] * [dict get $corner_cap_scale slow])}]
+set sram_near_um 100.0
 set block [ord::get_db_block]
 set sram_buffers 0
+set report [open $report_dir/place_sram_pins.txt w]
+puts $report [format "%-52s %8s %8s %9s  %s" pin "far um" "slew ns" "slack ns" buffer]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match *CLK [[$iterm getMTerm] getName]]} continue
+    if {[llength [$net getBTerms]]} continue
     lassign [iterm_xy $iterm] pin_x pin_y
-    set far 0
+    set far 0.0
     set tied 0
     foreach other [$net getITerms] {
       if {$other eq $iterm} continue
@@ -67,16 +80,28 @@ foreach inst [$block getInsts] {
       }
       if {[$iterm isOutputSignal] || [$other isOutputSignal]} {
         lassign [iterm_xy $other] x0 y0
-        if {abs($x0 - $pin_x) + abs($y0 - $pin_y) > $sram_reach_um} {
-          set far 1
-        }
+        set far [expr {max($far, abs($x0 - $pin_x) + abs($y0 - $pin_y))}]
       }
     }
-    if {!$far || $tied || [llength [$net getBTerms]]} continue
-    buffer_macro_pin $iterm sram_pin_buffer_[incr sram_buffers]
+    if {$tied || $far <= $sram_near_um} continue
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [sta::find_pin $pin_name]
+    set slack [get_property $pin slack_max]
+    set slew [get_property $pin slew_max]
+    if {[$iterm isOutputSignal]} {
+      set loaded [expr {$far > $sram_reach_um}]
+    } else {
+      set loaded [expr {$slew > 0.5 * $sram_pin_slew_limit}]
+    }
+    set buffered [expr {$loaded || $slack < $place_setup_margin}]
+    puts $report [format "%-52s %8.1f %8.3f %9.3f  %s" $pin_name $far $slew $slack [expr {$buffered ? "yes" : "no"}]]
+    if {$buffered} {
+      buffer_macro_pin $iterm sram_pin_buffer_[incr sram_buffers]
+    }
   }
 }
-utl::info FLW 39 "Placed $sram_buffers buffers beside SRAM pins with far drivers or loads."
+close $report
+utl::info FLW 39 "Placed $sram_buffers buffers beside SRAM pins with far drivers or loads or short of slack."
 
 global_connect
 detailed_placement
