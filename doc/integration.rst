@@ -148,12 +148,9 @@ west   3      x 11.04, y 215.46, 597.24, 975.24              intake, beside the 
 ====== ====== ============================================== =================================
 
 The spares take 13,692 um2 in 882 cells, 1.46% of release 1.2's final cell area
-(939,322 um2). They raise the starting utilization from 54.05% to 54.74% in the fixed
-core (``make floorplan`` on revision B with this change), above the specification's 54%
-by more than the floorplan check allows (0.5 points). The outline is kept and no cell is
-added or removed to meet it. The clock gating planned for revision B takes a hold
-multiplexer (18.1 um2) off each register that it gates, so the start comes back within
-the limit once about 270 registers are gated.
+(939,322 um2). With revision B's clock gating, which took the hold multiplexers off the
+gated registers, the starting utilization in the fixed core is 53.72% with the spares and
+53.03% without them (run rb1, floorplan report).
 
 The spare flops are outside the scan chains, with CLK, D, SCD and SCE tied low, so they
 load neither the clock tree nor the chains and draw no clock power. The scan stitching,
