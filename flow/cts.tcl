@@ -271,35 +271,45 @@ foreach gate $clock_gates {
 }
 
 # GATE FEEDS
-# The gates of a tap region share one buffer on the net above the tap, since
-# the gate adds about as much delay as the branch buffer and the tap that the
+# The gates of a tap region share buffers on the net above the tap, since the
+# gate adds about as much delay as the branch buffer and the tap that the
 # registers beside it see. Each gate then drives a single buffer, so that its
-# weak output sees one pin.
+# weak output sees one pin. A feed takes at most eight gates, in groups along
+# x: with revision B's gates a tap region holds up to 15 copies, and one feed
+# for all of them put a split level below the feed on every gated path (rb2 at
+# the clock tree stage: the latest gated tree's mean 2.591 ns, against 2.465 ns
+# with feeds of eight in ct1 and 2.268 ns with release 1.2's eight gates in rb0).
 set feed_cell sg13g2_buf_8
 set gate_driver_cell sg13g2_buf_8
-set feed_index 0
+set feed_fanout 8
 foreach {tap_net tap_x tap_y tap_input gate_input} $taps {
   if {![dict exists $gate_copies $tap_net]} continue
-  set feed [trunk_buffer $feed_cell $tap_x [expr {$tap_y + 2 * $row_height}] $gate_input]
-  foreach gate [dict get $gate_copies $tap_net] {
-    [$gate findITerm CLK] connect $feed
-    set gated [[$gate findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gated getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
+  set gates [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} \
+    [dict get $gate_copies $tap_net]]
+  set groups [expr {int(ceil([llength $gates] / double($feed_fanout)))}]
+  set size [expr {int(ceil([llength $gates] / double($groups)))}]
+  for {set first 0} {$first < [llength $gates]} {incr first $size} {
+    set feed [trunk_buffer $feed_cell $tap_x [expr {$tap_y + 2 * $row_height}] $gate_input]
+    foreach gate [lrange $gates $first [expr {$first + $size - 1}]] {
+      [$gate findITerm CLK] connect $feed
+      set gated [[$gate findITerm GCLK] getNet]
+      set loads {}
+      foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
       }
-    }
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $gate_driver_cell] [$gate getName]_driver]
-    $driver setLocation {*}[$gate getLocation]
-    $driver setPlacementStatus PLACED
-    [$driver findITerm A] connect $gated
-    set driven [odb::dbNet_create $block [$driver getName]_net]
-    $driven setSigType CLOCK
-    [$driver findITerm X] connect $driven
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $driven
+      set driver [odb::dbInst_create $block [[ord::get_db] findMaster $gate_driver_cell] [$gate getName]_driver]
+      $driver setLocation {*}[$gate getLocation]
+      $driver setPlacementStatus PLACED
+      [$driver findITerm A] connect $gated
+      set driven [odb::dbNet_create $block [$driver getName]_net]
+      $driven setSigType CLOCK
+      [$driver findITerm X] connect $driven
+      foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $driven
+      }
     }
   }
 }
