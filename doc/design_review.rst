@@ -485,7 +485,8 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
        met the limit on estimates but routed to 0.63 and 0.70 ns at A_DIN[11] and
        A_BIST_DIN[44].
      - low
-     - One reach of about 200 um for both directions, and SRAM input transition checked at
-       the slow corner on the routed design
+     - An output keeps its buffer beyond 147 um (half of 64 fF in wire), an input where its
+       transition without the buffer would pass 0.3 ns (half of 0.595 ns), and SRAM pin
+       transition is checked at the slow corner on the routed design
      - The place-stage report of SRAM pin slew and load at slow, and the routed
        ``electrical`` check.

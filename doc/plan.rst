@@ -498,7 +498,10 @@ Clock tree sizing
 
 The tree builder chose buf_16 for 870 leaves that drive 6.2 clock pins over 118 um of wire
 on average, and for 258 inner buffers. Its buffer list becomes buf_8 alone, so leaves and
-inner levels are buf_8. The strip feeds, which drive the detour wire around the south
+inner levels are buf_8. A full leaf cluster loads its buffer with about 48 fF at the slow
+corner, and buf_8 was 0.06 to 0.08 ns slower than buf_16 per stage on the 90 to 150 fF of
+an inner level (run fl1), so every tree buffer whose net carries more than 60 fF goes back
+to buf_16 after the tree is built (about 200 of 1,100 in fl2 and fl3). The strip feeds, which drive the detour wire around the south
 macro row (0.12 pF on average in r15), are named buf_16 in the script rather than taken
 from their leaf. Each tap's gate copies get one feed per group of at most eight, placed
 among them, so that the new gates do not add a split level below the feeds. Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
@@ -523,9 +526,12 @@ less.
 The placement stage put a buffer beside every SRAM signal pin whose driver or farthest load
 stood over 100 um away (538 in r15). Bypassing all of them at once on r15's placement left
 at most 53 pins over the slow corner's pin limits (0.595 ns transition on every pin, 64 fF
-on A_DOUT) or failing setup. One reach of about 200 um serves both directions, which is
-half of 64 fF at r15's 0.16 fF per um of routed wire. Inputs have no capacitance limit,
-so their transition is checked at the slow corner on the routed design.
+on A_DOUT) or failing setup. An output keeps its buffer where its farthest load is more
+than 147 um away, at which the estimated wire alone takes half of the 64 fF limit. Inputs
+have no capacitance limit, and their drivers range from unit strength to buf_8, so one
+distance would keep nearly every buffer or pass weak drivers. An input keeps its buffer
+where its transition without it would pass 0.3 ns, half of the 0.595 ns limit, and any
+pin keeps it where its slack is under the placement margin. In fl3 this kept 332 of 580.
 
 Spare cells
 ~~~~~~~~~~~
