@@ -84,11 +84,23 @@ proc replace_scan_flops {} {
 
 # A synchronizer's first stage is kept directly ahead of its second stage, so
 # that its output feeds nothing but that flop. A first stage takes its D from a
-# tie (reset synchronizer) or from a flop of the other clock.
+# tie (reset synchronizer), from a flop of the other clock, or from a reset port
+# (the BIST select synchronizer samples core_rst_n as data; in rb2 chain 0 ended
+# on its first stage and sign-off's crossing check failed).
 proc is_first_stage {flop domain} {
   set d_net [[$flop findITerm D] getNet]
   if {$d_net eq "NULL"} {
     return 0
+  }
+  set source $d_net
+  while {[set driver [$source getFirstOutput]] ne "NULL" &&
+         [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+    set source [[[$driver getInst] findITerm A] getNet]
+  }
+  foreach bterm [$source getBTerms] {
+    if {[$bterm getName] in {core_rst_n reg_rst_n}} {
+      return 1
+    }
   }
   foreach iterm [$d_net getITerms] {
     if {![$iterm isOutputSignal]} continue

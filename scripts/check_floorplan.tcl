@@ -357,7 +357,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$next findITerm Q] getNet]
     incr length
   }
-  if {!$broken && $expected_next ne ""} {
+  # The last flop's Q reaches scan_out, so second_stage_of no longer finds its
+  # pair there and the first stage itself is tested.
+  if {!$broken && ($expected_next ne "" || ($last ne "" && [is_first_stage $last [flop_clock_port $last]]))} {
     fail "chain $chain ends on synchronizer first stage [$last getName]"
   }
   if {!$broken} {
