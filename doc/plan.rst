@@ -316,8 +316,8 @@ channel-pass phases, equalized and the solver's wide result, and one for each ac
 word, which opens when acc_enable is high and the word is cleared or added to. The
 accumulator gate keeps only the lane sums and the add flags. Other registers that load
 rarely sit behind gates of their own, driven from core_clk by the register's existing load
-condition: the coefficient copies with c0pow, the pilot entry word, the skid register,
-the register file's words, the handshake's request and read words, and the two BIST
+condition: the coefficient copies with c0pow, the pilot entry word, the register file's
+words, the handshake's request and read words, and the two BIST
 stages behind the port stage. A gate whose registers have an asynchronous reset also
 opens while that reset is asserted, so that a simulation that starts in reset still
 resets them. Every gate takes its clock from the port, never a gated clock, because the
@@ -477,7 +477,6 @@ sol_wide_re                                       32      0.05   solve pass
 accumulator words g11 to b3                       520     0.12   acc_enable and the word's
                                                                  clear or add
 broadcast coefficients j1, jm, c0 and c0pow       208     0.001  solving and solve_done
-output skid                                       49      0.0001 skid load
 BIST port stage, waiting and access stages        126     0      en of any of the three stages
 register file core words                          about   0.003  each word's own load term
                                                   150            (write, symbol_done,
@@ -486,7 +485,10 @@ register file core words                          about   0.003  each word's own
 ================================================= ======= ====== ==============================
 
 The BIST port stage's first register (``bist_sampled``) keeps sampling every cycle, because
-an access can start in the very cycle in which bist_en rises. The solver's words stay on the
+an access can start in the very cycle in which bist_en rises. The output skid register
+keeps its multiplexer. Its load depends on m_out_tready, so a gate there samples a port
+input on a gate's clock, which arrived 0.689 ns before the mean of the boundary registers
+in rb2, against the 0.3 ns that they are held to. The solver's words stay on the
 solver gate, which is already off 95% of the time.
 
 Duties are r15's on the workload. The r15 record estimates 15.3 mW for every group below

@@ -229,9 +229,6 @@ module pnce
   pnce_output u_output (
     .clk         (output_clk),
     .rst_n       (core_rst_sync_n),
-    .free_clk    (core_clk),
-    .scan_en     (scan_en),
-    .initializing(initializing),
     .push        (out_push),
     .port_busy   (out_push),
     .rd_en       (out_rd_en),

@@ -1,10 +1,7 @@
 // Result stream master that drains the output buffer as a circular FIFO.
 module pnce_output (
-  input  logic        clk,               // stopped during the initialization pass
+  input  logic        clk,
   input  logic        rst_n,
-  input  logic        free_clk,          // core_clk ungated, for the skid gate
-  input  logic        scan_en,
-  input  logic        initializing,
   input  logic        push,              // the pass writes the next entry in this cycle
   input  logic        port_busy,         // the pass owns the buffer port in this cycle
   output logic        rd_en,
@@ -93,6 +90,8 @@ module pnce_output (
       m_out_tdata <= '0;
       m_out_tlast <= 1'b0;
       skid_valid <= 1'b0;
+      skid_data <= '0;
+      skid_last <= 1'b0;
     end else begin
       if (load) begin
         if (skid_valid) begin
@@ -100,6 +99,8 @@ module pnce_output (
           m_out_tdata <= skid_data;
           m_out_tlast <= skid_last;
           skid_valid <= arrive;
+          skid_data <= rd_data;
+          skid_last <= arrive_last;
         end else begin
           m_out_tvalid <= arrive;
           m_out_tdata <= rd_data;
@@ -107,32 +108,9 @@ module pnce_output (
         end
       end else if (arrive) begin
         skid_valid <= 1'b1;
+        skid_data <= rd_data;
+        skid_last <= arrive_last;
       end
-    end
-  end
-
-  // SKID DATA
-  // The gate also opens while rst_n is low, so that a simulation that starts in reset
-  // still resets the skid register.
-  logic skid_load;
-  logic skid_clk;
-
-  assign skid_load = (load ? skid_valid : arrive) && !initializing;
-
-  pnce_clock_gate u_skid_gate (
-    .clk    (free_clk),
-    .enable (skid_load || !rst_n),
-    .scan_en(scan_en),
-    .gclk   (skid_clk)
-  );
-
-  always_ff @(posedge skid_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      skid_data <= '0;
-      skid_last <= 1'b0;
-    end else begin
-      skid_data <= rd_data;
-      skid_last <= arrive_last;
     end
   end
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tb/formal/run_formal.sh [--faults] [output regs bist]
+# Usage: tb/formal/run_formal.sh [--faults] [regs bist]
 set -euo pipefail
 cd "$(dirname "$0")"
 build=$(cd ../.. && pwd)/build/formal
@@ -10,7 +10,7 @@ if [ "${1:-}" = "--faults" ]; then
   faults=1
   shift
 fi
-proofs=${*:-output regs bist}
+proofs=${*:-regs bist}
 
 # RELEASE 1.2 UNITS
 # Revision B's first commit holds release 1.2's RTL with ECO 1 folded in.
@@ -19,7 +19,6 @@ if ! git cat-file -e "$release:rtl/pnce.sv" 2>/dev/null; then
   echo "FAIL: commit $release is not in this clone, so release 1.2's RTL cannot be read"
   exit 1
 fi
-git show "$release:rtl/pnce_output.sv" | sed 's/^module pnce_output/module release_pnce_output/' > "$build/release/release_pnce_output.sv"
 git show "$release:rtl/pnce_handshake.sv" | sed 's/^module pnce_handshake/module release_pnce_handshake/' > "$build/release/release_pnce_handshake.sv"
 git show "$release:rtl/pnce_regs.sv" | sed 's/^module pnce_regs/module release_pnce_regs/; s/^  pnce_handshake u_handshake/  release_pnce_handshake u_handshake/' \
   > "$build/release/release_pnce_regs.sv"
@@ -42,7 +41,7 @@ HEADER
   git show "$release:rtl/pnce.sv" | sed -n '/^  \/\/ BIST BOUNDARY/,/^  \/\/ MEMORIES/p' | sed '$d'
   echo "endmodule"
 } > "$build/release/release_bist_port.sv"
-for name in output handshake regs; do
+for name in handshake regs; do
   grep -q "^module release_pnce_$name" "$build/release/release_pnce_$name.sv" || { echo "FAIL: release_pnce_$name not made"; exit 1; }
 done
 grep -q "bist_access <= bist_waiting" "$build/release/release_bist_port.sv" || { echo "FAIL: release BIST stage not found"; exit 1; }
@@ -107,7 +106,6 @@ fault() {
 
 for name in $proofs; do
   case $name in
-    output) fault output pnce_output.sv "(load ? skid_valid : arrive)" "arrive" ;;
     regs) fault regs pnce_regs.sv ".enable ((s2_done \&\& " ".enable ((symbol_done \&\& " ;;
     bist) fault bist pnce_bist_port.sv ".enable (waiting_en)" ".enable (sampled_en)" ;;
   esac

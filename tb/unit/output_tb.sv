@@ -19,7 +19,7 @@ module output_tb;
   logic        m_out_tready = 1'b0;
 
   pnce_output dut (
-    .clk(clk), .rst_n(rst_n), .free_clk(clk), .scan_en(1'b0), .initializing(1'b0), .push(push), .port_busy(port_busy), .rd_en(rd_en),
+    .clk(clk), .rst_n(rst_n), .push(push), .port_busy(port_busy), .rd_en(rd_en),
     .rd_addr(rd_addr), .rd_data(rd_data), .full(full), .room(room), .m_out_tdata(m_out_tdata),
     .m_out_tvalid(m_out_tvalid), .m_out_tlast(m_out_tlast), .m_out_tready(m_out_tready)
   );
