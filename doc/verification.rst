@@ -215,12 +215,10 @@ release 1.2's RTL as revision B's first commit (da07970) holds it, with ECO 1 fo
 =========================== ============================================ ================ ============
 unit                        gated registers                              shown by         time
 =========================== ============================================ ================ ============
-output stage                skid_data, skid_last                         proof ``output`` 14 s
 register file and handshake cpe_re, cpe_im, cpe_im_read, symbols,        proof ``regs``   64 s
                             frame_errors, run, shadow settings, pending,
                             tone_index, core_write, core_addr,
-                            core_wdata, hold_rdata, hold_write,
-                            hold_addr, hold_wdata, done_rdata, reg_rdata
+                            core_wdata, hold_rdata
 BIST port stage             the access words of the two stages behind    proof ``bist``   2 s
                             the port stage
 sequencer                   j1, jm and c0 copies, c0pow, entry_addr,     shadow in the    one latency
@@ -234,9 +232,10 @@ free after a start in reset. ``tb/formal/clock_gate_model.sv`` stands in for the
 as a latch open while CLK is low and an AND gate, so each gated clock is the gate's own and
 not an enable. Both units of a proof also see the top's !initializing gate. sby's DONE
 (PASS) line is required, so a counterexample, a time-out or an undecided engine fails.
+The output stage's skid gate, with its proof, and the reg_clk gates of the port's read data
+and held request were taken out again after review and rb2 (Power, Clock gating), so those
+registers are release 1.2's.
 
-- ``output`` compares every output and the skid register. It assumes that the pass never
-  writes a full buffer, which the unit's own assertion states.
 - ``regs`` compares every output and every gated register. The holding registers without a
   reset start equal in both copies.
 - ``bist`` compares the six selects and the read-data select in every step, and the access
@@ -259,8 +258,6 @@ enable, and the shadow was run once on a wrong copy of the sequencer:
 ================ ================================================ ===============================
 check            wrong enable                                     fails at
 ================ ================================================ ===============================
-``output``       skid gate on ``arrive`` alone                    output_equiv.sv line 97
-                                                                  (skid_data), step 9
 ``regs``         capture gate on ``symbol_done`` for ``s2_done``  regs_equiv.sv line 147
                                                                   (cpe_re), step 3
 ``bist``         access gate on ``sampled_en`` for ``waiting_en`` bist_equiv.sv line 82
