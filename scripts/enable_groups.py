@@ -527,6 +527,14 @@ def main():
 
     flops = sorted(name for name, cell in netlist.cells.items() if models.get(cell["type"], {}).get("kind") == "sequential"
                    and "CLK" in cell["connections"] and "D" in cell["connections"])
+
+    # Spare flops have their clock on a tie-low of their group, and only they are left out.
+    def tied_spare(flop):
+        source = netlist.driver.get(netlist.pin(flop, "CLK"))
+        return flop.startswith("spare_") and source is not None and source[0] != "port" \
+            and netlist.cells[source[0]]["type"].startswith("sg13g2_tielo")
+    spares = [flop for flop in flops if tied_spare(flop)]
+    flops = [flop for flop in flops if flop not in spares]
     gates = sorted(name for name, cell in netlist.cells.items() if re.match(r"sg13g2_(s)?lgcp_", cell["type"]))
     if not flops or not gates:
         fail("no flops or no clock gates in the netlist")
@@ -753,6 +761,7 @@ def main():
         f"instances with a quiet Q: {len(quiet)}, median internal energy per clock cycle "
         + f"{quiet_energy * 1e12:.5f} pJ, gate cell internal power {gate_power_each * 1e6:.2f} uW",
         f"candidates (enable duty below {DUTY_LIMIT}): {len(candidates)}, saving {sum(saving for saving, _ in candidates) * 1e3:.3f} mW",
+        f"spare flops left out, clock tied low: {len(spares)}",
     ]
     with open(os.path.join(options.out, "summary.txt"), "w") as handle:
         handle.write("\n".join(summary) + "\n")

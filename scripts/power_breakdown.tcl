@@ -602,11 +602,14 @@ foreach key [lsort [array names cross]] {
 # that drives their first input.
 proc register_unit {inst} {
   set name [plain [$inst getName]]
+  if {[string match spare_* $name]} {
+    return "spare cells"
+  }
   set gate [lindex [dict get $::clock_sinks $inst] 1]
   switch -regexp -matchvar match -- $name {
     {^u_sequencer\.[a-z0-9]+_copy_q} { return "broadcast copies" }
     {^u_array\.lanes\[(\d+)\]\.} { return "MAC lane [lindex $match 1]" }
-    {^u_array\.} { return [expr {[string match u_acc_gate* [plain $gate]] ? "accumulators" : "MAC array, shared stages"}] }
+    {^u_array\.} { return [expr {[string match u_acc_gate* [plain $gate]] || [string match {u_array.word_gates*} [plain $gate]] ? "accumulators" : "MAC array, shared stages"}] }
     {^u_intake\.} { return intake }
     {^u_solver\.} { return solver }
     {^u_recip\.} { return reciprocal }
@@ -629,6 +632,13 @@ proc gate_unit {inst} {
     {^u_intake_gate} { return intake }
     {^u_output_gate} { return output }
     {^u_regs_gate} { return "register file" }
+    {^u_array\.word_gates} { return accumulators }
+    {^u_array\.} { return "MAC array, shared stages" }
+    {^u_sequencer\.u_coefficient_gate} { return "broadcast copies" }
+    {^u_sequencer\.} { return sequencer }
+    {^u_regs\.} { return "register file" }
+    {^u_bist_port\.} { return "top level and BIST" }
+    {^u_output\.} { return output }
   }
   error "power_breakdown: clock gate $name belongs to no unit"
 }
@@ -717,7 +727,7 @@ foreach inst $pending {
 array set by_unit {}
 set unit_order {intake "MAC lane 0" "MAC lane 1" "MAC lane 2" "MAC lane 3" "MAC array, shared stages" accumulators
   solver reciprocal slicer output sequencer "broadcast copies" "register file" "SRAMs and wrappers"
-  "top level and BIST" "scan and reset" "clock tree" ties unattributed}
+  "top level and BIST" "scan and reset" "spare cells" "clock tree" ties unattributed}
 dict for {inst figures} $power {
   if {[is_excluded $inst]} continue
   set name [dict get $unit $inst]
