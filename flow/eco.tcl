@@ -62,9 +62,47 @@ proc electrical_violators {} {
   return [llength [regexp -all -inline -line {VIOLATED} $electrical]]
 }
 
+# CLOCK DETOURS
+# The south macro row blocks Metal1 to Metal4, so a leaf in the channel below it
+# reaches registers above the row only round the row's end. In rb5 the reg_clk
+# leaf clkbuf_4_15__f_reg_clk drove five handshake registers 160 to 190 um above
+# it that way, and their clock pins read 312 ps at the typical corner against
+# sign-off's 150 ps. The placement estimate does not see the detour, so the tree
+# stage cannot. Such registers get a buffer of their own at their centre, so that
+# the detour wire drives a single pin.
+set dbu [$block getDbUnitsPerMicron]
+set row_bottom [expr {[[$block getCoreArea] yMax]}]
+set row_top [expr {[[$block getCoreArea] yMin]}]
+set core_middle [expr {([[$block getCoreArea] yMin] + [[$block getCoreArea] yMax]) / 2}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$box yMax] < $core_middle} {
+    set row_bottom [expr {min($row_bottom, [$box yMin])}]
+    set row_top [expr {max($row_top, [$box yMax])}]
+  }
+}
+set detours {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} continue
+  if {[lindex [iterm_xy $driver] 1] * $dbu >= $row_bottom} continue
+  set above {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[$iterm getMTerm] getName] ne "CLK" || [[$iterm getInst] findITerm SCD] eq "NULL"} continue
+    if {[lindex [iterm_xy $iterm] 1] * $dbu > $row_top} {
+      lappend above $iterm
+    }
+  }
+  if {[llength $above]} {
+    lappend detours $net $above
+  }
+}
+
 file delete $report_file
 summary "routed"
-set clean [expr {[electrical_violators] == 0}]
+set clean [expr {[electrical_violators] == 0 && [llength $detours] == 0}]
 foreach slack [violations] {
   if {$slack < 0} {
     set clean 0
@@ -102,6 +140,31 @@ foreach inst [$block getInsts] {
 # Unchanged cells are locked through legalization, so that only new and resized
 # cells move.
 remove_fillers
+
+set detour_cell sg13g2_buf_8
+set detour_index 0
+foreach {net loads} $detours {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $detour_cell] clock_detour_[incr detour_index]]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  $buffer setLocation [expr {round($sum_x / [llength $loads] * $dbu)}] [expr {round($sum_y / [llength $loads] * $dbu)}]
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block [$buffer getName]_net]
+  $output setSigType CLOCK
+  [$buffer findITerm X] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  [$buffer findITerm A] connect $net
+  utl::info FLW 42 "Moved [llength $loads] register clock pins of [$net getName] above the south macro row to [$buffer getName]."
+}
+global_connect
 
 # The clock tree stays as routed. Repair on a trunk cell rerouted its wide-rule
 # nets incrementally and left them in pieces, so clock nets and their drivers are
