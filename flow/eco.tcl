@@ -140,6 +140,10 @@ foreach inst [$block getInsts] {
 # Unchanged cells are locked through legalization, so that only new and resized
 # cells move.
 remove_fillers
+# The incremental router routes only what changes after this point, so the
+# detour buffers' new nets come after it (in rb6 three of six were left open
+# when they were made before it).
+global_route -start_incremental
 
 set detour_cell sg13g2_buf_8
 set detour_index 0
@@ -180,8 +184,6 @@ foreach net [$block getNets] {
     }
   }
 }
-
-global_route -start_incremental
 
 # MACRO PINS
 # A slew or load miss at an SRAM pin gets a buffer beside the pin. In r06 and
