@@ -269,51 +269,40 @@ shadow           ``coefficient_load = solving``                   sequencer_shad
 Mutants
 -------
 
-``signoff run signoff/pnce.toml --only design,bench,coverage,mutants -j 4`` on the clock
-gates of revision B draws 30 mutants over all modules and 20 in control logic. The mutants
-took 347 s. Coverage in the same run is 99.7% of lines and 99.1% of branches.
+Sign-off's mutant check in rb5 (``make signoff`` at 08c66a6) drew 30 mutants over all
+modules and 20 in control logic, with 99.65% of lines and 99.13% of branches covered.
 
 =============== ========== =====================
 draw            bar        caught
 =============== ========== =====================
 all             85%        28 of 30 (93.3%)
-control         70%        15 of 20 (75%)
+control         70%        16 of 20 (80.0%)
 =============== ========== =====================
 
-One mutant in each draw (12 and 99) changed only a RAM's idle pins or scan mode, and the
-command set it aside and drew another. The survivor of the earlier run that cleared reg_rdata
-between acknowledges is not drawn again, since reg_rdata now loads only with an
-acknowledge.
-
-The survivors below are equivalent in everything that the specifications make observable.
-The command's proof did not settle them within its time, so each reason below was checked
-by reading the RTL.
+Mutants that changed only a RAM's idle pins or scan mode were set aside by the command and
+drawn again (12 and 97). The command's proof did not settle the survivors within its time,
+so the reasons below were checked by reading the RTL, except where the item says otherwise.
 
 - Lane 1's clock gate with its test enable stuck at 1 (15) clocks the lane outside its
   passes. Lane 1 is a pipeline with no other state, its results are taken only for
   operations issued in the same pass, and the P4 hold is raised only between S2 and P4,
   when the lane is idle. The extra clocks change power alone.
-- ``pass_copy_q`` without reset (32) keeps loading pass_next, which is PASS_INIT while the
-  sequencer is in reset, so a stale copy lasts only until the first edge of a reset of at
-  least 4 cycles. The SRAM enables come from the sequencer's own pass register, not from the
-  copies, and the datapath registers that load at that edge are refilled before any tone
-  uses them.
-- ``equalized`` loaded in every phase of a channel pass (90) is read in phase 3, by the
-  output buffer write and the registered slicer, and still holds the phase 2 value then.
-- ``x1_mant`` and ``x1_shift`` loaded in every phase but 4 (93) are read in phase 1, when
-  they hold the reciprocal's word of phase 0. The reciprocal has no enable and its input
-  (point_power) is the same in phases 3 and 4, so the words of phases 4 and 0 are the same.
-- ``core_write`` without reset (102) is read only together with core_req. core_req is
-  cleared by the core reset and rises only at an edge where a take also loads core_write,
-  so a stale value is never read.
-- The channel bank read in every phase of a slot (101) repeats the slot's address in a bank
+- ``sol_wide_re[1]`` stuck at 0 (19) reaches only j0_power, which feeds the fallback test
+  against 2^22 and the reciprocal. The reciprocal reads the 16 bits from the leading one
+  down, and a j0_power under 2^22 takes the fallback, so bit 1 never reaches an output.
+- The channel bank read in every phase of a slot (99) repeats the slot's address in a bank
   that the pass does not write, so the capture register holds the same word when it is
   used. The extra reads cost power only.
-- ``l31_im`` loaded on its result tag without the valid bit (106). The tag and its valid bit
+- ``core_write`` without reset (100) is read only together with core_req. core_req is
+  cleared by the core reset and rises only at an edge where a take also loads core_write,
+  so a stale value is never read.
+- ``l31_im`` loaded on its result tag without the valid bit (104). The tag and its valid bit
   come from the one issue in ST_L31 and travel together through the flight registers, and
   every step that reads L31 waits for its ready bit.
-
-No survivor is a known fault without a test.
+- ``solving <= 1'b0`` with the constant inverted (109), where solving clears on solve_done,
+  is new in this draw. solving then stays high after a solve, and since revision B it also
+  enables the coefficient gate with solve_done. It has not been analysed and stays here as
+  an open survivor, not as an equivalent one.
 
 ECO 1 bench
 -----------

@@ -10,18 +10,48 @@ the tones, the channel, the decisions and the output.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of release 1.2 (run r15's ECO database, final.gds with
-the kit's layer colours, SRAMs in yellow along the north and south edges), drawn by
+The picture is the routed layout of revision B (run rb5, final.gds with the kit's layer
+colours, SRAMs in yellow along the north and south edges), drawn by
 `scripts/layout_picture.py`.
 
-## Status: revision B in progress, release 1.2 signed off
+## Status: revision B, not signed off yet; release 1.2 signed off
 
-Main now holds revision B, the first full-layer revision after ECO 1. ECO 1's RTL and
-model changes are folded into `rtl/` and `model/`, and the bench and cases are release
-1.2's. Revision B's power, clock tree, tie, SRAM pin buffer and spare cell changes are
-planned in the specification (Power) and are built on this RTL. Until revision B is
-signed off, `make signoff` on main builds the folded RTL with the stage scripts, and no run
-has yet shown a sign-off of it. The committed views in `views/` are still release 1.1's.
+Revision B is the first full-layer revision after ECO 1 (specification, Power). ECO 1's
+RTL and model changes are folded into `rtl/` and `model/`, the bench and cases are release
+1.2's, and registers that hold most cycles sit behind 29 new clock gates (37 in all). The clock tree is
+sized for its loads, tie cells are shared, SRAM pin buffers are kept only where needed,
+and 49 groups of spare cells (1.46% of release 1.2's cell area) are placed for metal-only
+ECOs. The plan and its review are in the specification and the review table.
+
+Run rb5 (`make signoff` in a clean clone of 08c66a6, run record "b1: revision B runs")
+built revision B and ran sign-off: 27 checks passed, and `clocks` failed on the clock-pin
+slew at the typical corner (312.22 ps against 150 ps on 5 of 5,211 pins, reg_clk handshake
+registers reached round the south macro row), besides `rebuilt` and `record`, which held
+release 1.1's views and figures. Every own check passed (floorplan and scan, pin order on
+the placed and final databases, X check, latency 22, clock, fanout, scan shift through
+nine chains). The views in `views/` and the figures in `runs/signoff.csv` were then taken
+from rb5. The routed ECO stage now buffers such registers (`flow/eco.tcl`), and rb6 and
+rb7 rerun that stage on rb5's routed database. The open item stands in `signoff/pending`,
+so revision B is not signed off and no release 2.0 is claimed.
+
+Against release 1.2 (r15), rb5 draws 60.9 mW instead of 81.0 mW at the typical corner on the
+workload (goal 70.0), with 882,564 um2 of cells instead of 939,322:
+
+| figure | release 1.2 (r15) | revision B (rb5) | note |
+|---|---|---|---|
+| power, typical, workload | 81.0 mW | 60.9 mW | clock 30.0 to 17.9, registers 26.2 to 19.9, logic 21.2 to 19.4, SRAMs 3.7 |
+| cell area | 939,322 um2 | 882,564 um2 | ties 35,214 to 7,018 um2, spare cells 13,692 um2 included |
+| logic cells at synthesis | 45,769 | 43,567 | hold multiplexers replaced by gates |
+| starting utilization | 54.02% | 53.72% | spare cells included |
+| setup, slow | +0.315 ns | +0.200 ns | thinner: u_recip.norm_shift to u_recip.seed_x0 behind the reciprocal gate's strip tree |
+| hold, fast func / shift | +0.083 / +0.100 ns | +0.079 / +0.087 ns | thinner by 4 and 13 ps |
+| insertion, slow / fast | 2.464 / 1.118 ns | 2.556 / 1.160 ns | thinner: each gated tree has a feed, the gate and its driver above the leaves |
+| skew, slow / fast | 0.505 / 0.252 ns | 0.420 / 0.244 ns | better |
+| port registers from their mean, slow | 0.252 ns | 0.236 ns | better (sign-off's port skew 0.259 to 0.288 ns, limit 0.5) |
+| clock-pin slew, typical | 97.4 ps | 312.2 ps | over on 5 pins, open item |
+| static IR drop | 0.092% | 0.141% | the clock tree's smaller buffers sit on the same grid |
+| DRC, LVS, antenna | clean | clean | |
+| coverage, mutants | 99.65 / 99.14%, 93.3 / 75.0% | 99.65 / 99.13%, 93.3 / 80.0% | |
 
 Releases so far, each signed off by `signoff run --release` on the run named:
 
@@ -37,53 +67,51 @@ main with revision B and stay in history. In r15, `make signoff` at e8085ca rebu
 release 1.1 byte for byte as r14 and gave `SIGNOFF PASS pnce: 30 passed`, `make eco1` at
 23b1870 built the ECO, and `signoff run signoff/pnce_eco1.toml --release` at 4b1e872 on
 r15's build gave `SIGNOFF PASS pnce_eco1: 32 passed`. The record is in the run record
-"e1 and r15: ECO 1 on release 1.1's database".
-
-On main at revision B's first commit, `signoff run signoff/pnce.toml --only
-lock,design,bench` passes (16 bench runs, 5,253 cycles a symbol), and the unit and
-periphery benches pass.
+"e1 and r15: ECO 1 on release 1.1's database". Chip integration keeps release 1.2 until
+revision B is signed off.
 
 ## Targets
 
-Release 1.2, measured on run r15's ECO database by `signoff run` on release 1.2's
-configuration (`signoff/pnce_eco1.toml` at 4b1e872) unless a script is named. The runs are listed in the run table ("Runs", in `runs/`), and
-release 1.1's figures (run r14) are in the run record of r15 beside these.
+Revision B, measured on run rb5's final database by `signoff run signoff/pnce.toml` unless
+a script is named. The runs are listed in the run table ("Runs", in `runs/`).
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.272 ns, setup slack >= 0 | +0.315 ns | r15 | yes |
-| hold, every corner | >= 0 | +0.083 ns fast func, +0.100 ns fast shift | r15 | yes |
-| register-port clock | 20 ns, asynchronous | met within the setup figure above | r15 | yes |
-| scan shift | 40 ns | setup +26.1 ns slow, hold +0.100 ns fast | r15 | yes |
-| setup uncertainty | 0.22 ns core, 0.6 ns port | in the SDC, sdc check passes | r15 | yes |
-| port budgets | 2.6 / 3.3 ns, 10 ns on the port | in the SDC, sdc check passes | r15 | yes |
-| insertion delay | <= 2.7 ns | 2.464 ns slow, 1.118 ns fast | r15 (scripts/check_clock.tcl) | yes |
-| skew | <= 0.6 ns | 0.505 ns slow, 0.252 ns fast | r15 (scripts/check_clock.tcl) | yes |
-| port registers from their mean | <= 0.3 ns | 0.252 ns slow, 0.113 ns fast | r15 (scripts/check_clock.tcl) | yes |
-| clock-pin slew, typical | <= 150 ps | 97.4 ps | r15 | yes |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all pass | r15 | yes |
-| starting utilization | 54% | 54.02% (core 1777.92 x 1118.88 um) | r15 (scripts/check_floorplan.tcl) | yes |
-| outline | die 1,997,000 to 2,058,000 um2, aspect 1.5 to 1.7 | 2,050,351 um2, 1.58 | r15 | yes |
-| static IR drop | <= 3% per rail | 0.092% (1.11 mV) at 81.0 mW typical, fed at the assumed 150 um strap crossings | r15 | yes |
-| broadcast fanout | <= 32 leaf pins a copy | 19 | r15 (scripts/check_fanout.tcl) | yes |
-| cycles per symbol | <= 10,500/LANES + 300 = 5,550 | 5,253 (test=workload, the run whose activity the power figure uses) | r15 bench | yes |
-| MAC lanes | 2 to 4 | 2 | r15 bench | yes |
-| write-back latency | <= 22 cycles | 22 | r15 (tb/unit/run_latency.sh on the patched RTL) | yes |
-| size | about 46,000 logic cells (ceiling 62,000) | 45,769 logic cells at synthesis, 69,865 placed with buffers, diodes and taps | r15 | yes |
-| routing layers | signals Metal1 to Metal5, supplies up to TopMetal1 | as built; routing check passes | r15 | yes |
-| DRC, LVS | clean | DRC 0 markers, LVS clean | r15 | yes |
-| antenna | clean | clean | r15 | yes |
-| equivalence, RTL check, crossings | pass | pass | r15 | yes |
-| coverage | 90% lines and branches | 99.65% and 99.14% | r15 | yes |
-| mutants | 85% and 70% | 93.3% and 75.0% | r15 | yes |
-| scan chains | 9 chains flush | 9 chains, 5,211 flops, flushed on the final netlist | r15 (scripts/run_scan_shift.sh) | yes |
-| pin order | committed list equals the layout | equal on the ECO's final database | r15 (eco1-pin-order) | yes |
-| ECO frozen figures | goals of the ECO's configuration | 452 cells added, 76 removed, 0 resized, 0 moved, 998 nets rerouted | r15 | yes |
+| core clock, slow corner (1.08 V, 125 C) | 7.272 ns, setup slack >= 0 | +0.200 ns | rb5 | yes |
+| hold, every corner | >= 0 | +0.079 ns fast func, +0.087 ns fast shift | rb5 | yes |
+| register-port clock | 20 ns, asynchronous | met within the setup figure above | rb5 | yes |
+| scan shift | 40 ns | setup +26.6 ns slow, hold +0.087 ns fast | rb5 | yes |
+| setup uncertainty | 0.22 ns core, 0.6 ns port | in the SDC, sdc check passes | rb5 | yes |
+| port budgets | 2.6 / 3.3 ns, 10 ns on the port | in the SDC, sdc check passes | rb5 | yes |
+| insertion delay | <= 2.7 ns | 2.556 ns slow, 1.160 ns fast | rb5 (scripts/check_clock.tcl) | yes |
+| skew | <= 0.6 ns | 0.420 ns slow, 0.244 ns fast | rb5 (scripts/check_clock.tcl) | yes |
+| port registers from their mean | <= 0.3 ns | 0.236 ns slow, 0.147 ns fast | rb5 (scripts/check_clock.tcl) | yes |
+| clock-pin slew, typical | <= 150 ps | 312.2 ps | rb5 | no |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all pass | rb5 | yes |
+| power (revision B goal) | <= 70.0 mW typical, workload | 60.9 mW (clock 17.9, registers 19.9, logic 19.4, SRAMs 3.7) | rb5 | yes |
+| cell area (revision B goal) | <= 939,322 um2 (release 1.2) | 882,564 um2, spare cells included | rb5 | yes |
+| starting utilization | 54% +- 0.5 | 53.72% with the spare cells (core 1777.92 x 1118.88 um) | rb5 (scripts/check_floorplan.tcl) | yes |
+| outline | die 1,997,000 to 2,058,000 um2, aspect 1.5 to 1.7 | 2,050,351 um2, 1.58 | rb5 | yes |
+| static IR drop | <= 3% per rail | 0.141% (1.70 mV) at 60.9 mW typical, fed at the assumed 150 um strap crossings | rb5 | yes |
+| broadcast fanout | <= 32 leaf pins a copy | check passes | rb5 (scripts/check_fanout.tcl) | yes |
+| cycles per symbol | <= 10,500/LANES + 300 = 5,550 | 5253 (test=workload, the run whose activity the power figure uses) | rb5 bench | yes |
+| MAC lanes | 2 to 4 | 2 | rb5 bench | yes |
+| write-back latency | <= 22 cycles | 22 | rb5 (tb/unit/run_latency.sh) | yes |
+| size | about 46,000 logic cells (ceiling 62,000) | 43,567 logic cells at synthesis, 64,184 placed with buffers, diodes and taps | rb5 | yes |
+| routing layers | signals Metal1 to Metal5, supplies up to TopMetal1 | as built; routing check passes | rb5 | yes |
+| DRC, LVS | clean | DRC 0 markers, LVS clean | rb5 | yes |
+| antenna | clean | clean | rb5 | yes |
+| equivalence, RTL check, crossings | pass | pass | rb5 | yes |
+| coverage | 90% lines and branches | 99.65% and 99.13% | rb5 | yes |
+| mutants | 85% and 70% | 93.3% and 80.0% | rb5 | yes |
+| scan chains | 9 chains flush | 9 chains, 5,211 flops, flushed on the final netlist | rb5 (scripts/run_scan_shift.sh) | yes |
+| pin order | committed list equals the layout | equal on the final database | rb5 (make check-pin-order-final) | yes |
 
 ## RTL freeze
 
-The RTL freeze of 1582bd9 is lifted for revision B, which takes ECO 1 into the RTL. A new
-freeze is declared after revision B's first full pass. Up to then the RTL was frozen at
+The RTL freeze of 1582bd9 was lifted for revision B, which takes ECO 1 into the RTL. After
+rb5, revision B's first full pass, the RTL is frozen at 08c66a6: a later change needs a
+reason from a report, a review or a failing test, named in its commit. Up to then the RTL was frozen at
 commit 1582bd9. Its last two changes are the wider c0 with the
 synchronized BIST reset select (c0873ea) and the lane cleanup that the RTL check asked for
 (1582bd9). From the freeze the floorplan takes a fixed outline, a core of
@@ -105,7 +133,7 @@ from a report, a review or a failing test, named in its commit.
 | `signoff/` | the sign-off configuration `pnce.toml`, the locked limits, the power sources and the open items (`pending`) |
 | `doc/` | specification (`plan.rst`), interface, review table, verification notes, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off abstract and timing models of release 1.1, generated (see `views/README.rst`) |
+| `views/` | the hand-off abstract and timing models of revision B from rb5, generated (see `views/README.rst`) |
 
 ## Tools
 
