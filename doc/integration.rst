@@ -5,21 +5,23 @@ These notes are for the chip team that places two copies of ``pnce`` (one per
 polarization) between the FFT and the demapper. The ports and registers are in the
 interface specification (Cascais-PNCE interface).
 
-Release 1.2 adds two read-only registers, CPE_RE at 0x09 and CPE_IM at 0x0A, which return
+Release 1.2 added two read-only registers, CPE_RE at 0x09 and CPE_IM at 0x0A, which return
 the common phase error J0 of the last symbol whose second solve has completed. The host
 reads CPE_RE first and then CPE_IM, and the pair comes from one symbol (Cascais-PNCE
-interface, Common phase error). The ports, pins and abstract are those of release 1.1.
+interface, Common phase error). Revision B has them in its RTL, with the same ports, pins
+and abstract as releases 1.1 and 1.2. It draws 60.9 mW instead of 81.0 mW and carries
+spare cells for metal-only ECOs, but it is not signed off yet (see the README), so chip
+integration keeps release 1.2 until it is.
 
 Views
 -----
 
 ``make signoff`` rebuilds every view from the committed files into ``build/pnce/``, from
-the final routed database. Chip integration takes release 1.2 (commit 4b1e872, run r15),
-whose views were built by ECO 1's stage into ``build/eco1/`` and committed in
-``views/eco1/`` of that commit. Main is now at revision B, whose views are not yet built,
-and ``views/`` holds release 1.1's abstract and timing models (``make update-views``).
-Release 1.2's abstract equals release 1.1's, since the ECO moved no pin and no
-obstruction. GDS, netlist and SPEF stay build outputs:
+the final routed database. Release 1.2 (commit 4b1e872, run r15) had its views built by
+ECO 1's stage into ``build/eco1/`` and committed in ``views/eco1/`` of that commit.
+``views/`` now holds revision B's abstract and timing models from run rb5
+(``make update-views``). The abstract equals releases 1.1 and 1.2's, since no pin or
+obstruction moved. GDS, netlist and SPEF stay build outputs:
 
 ==================================== ==========================================================
 file                                 view
@@ -45,13 +47,14 @@ Clocks and budgets
 
 core_clk is shared with the FFT and the demapper. The block's insertion delay is held to
 at most 2.7 ns at the slow corner, so that the chip can balance the three blocks, and the
-port registers form a skew group within 0.3 ns of their mean arrival. In run r15
-(release 1.2) the port registers' mean arrival of core_clk, as sign-off reports it, is
-2.033 ns at the slow corner, 1.301 ns at typical and 0.892 ns at the fast corner
-(reg_clk 0.504, 0.323 and 0.217 ns). The project's clock check (scripts/check_clock.tcl, run by ``make signoff``
-at the slow and fast corners) gives 2.040 and 0.901 ns for that mean, and the latest
-register at 2.464 ns slow and 1.118 ns fast (2.038, 0.901, 2.452 and 1.114 ns in
-release 1.1). The chip's tree should reach the FFT and the
+port registers form a skew group within 0.3 ns of their mean arrival. In run rb5
+(revision B) the port registers' mean arrival of core_clk, as sign-off reports it, is
+2.146 ns at the slow corner, 1.363 ns at typical and 0.925 ns at the fast corner
+(reg_clk 0.475, 0.303 and 0.205 ns), and the latest register arrives at 2.556 ns slow and
+1.160 ns fast (scripts/check_clock.tcl). In run r15 (release 1.2) the mean was 2.033,
+1.301 and 0.892 ns (reg_clk 0.504, 0.323 and 0.217 ns). The project's clock check
+(scripts/check_clock.tcl, run by ``make signoff`` at the slow and fast corners) gives 2.199
+and 0.957 ns for that mean in rb5 (2.040 and 0.901 ns in r15). The chip's tree should reach the FFT and the
 demapper that much later than this block's clock pin. The port budgets count from that mean arrival:
 
 ================ ========= ============================
@@ -84,10 +87,11 @@ core_rst_n is low, and an access needs core_rst_n low on the cycles on either si
 Scan and BIST
 -------------
 
-The nine chains are stitched by location after placement. In release 1.2 the eight
-core_clk chains hold 633 to 635 flops each, except chain 1 with 683, which took the 48
-registers of ECO 1, and the reg_clk chain holds 89, 5,211 flops in all (run r15). Release
-1.1 had 635 in chain 1 and 5,163 in all. In shift mode
+The nine chains are stitched by location after placement. In revision B (run rb5) the
+eight core_clk chains hold 647, 640, 641, 640, 640, 640, 640 and 634 flops, and the reg_clk
+chain holds 89, 5,211 flops in all. The 98 spare flops stay outside the chains. In release
+1.2 the core_clk chains held 633 to 635 flops, except chain 1 with 683, which took the 48
+registers of ECO 1. In shift mode
 scan_en and test_mode are high, every clock gate is open, the SRAM enables are held low and
 both resets bypass their synchronizers, so the tester holds core_rst_n and reg_rst_n high
 through the shift. scan_in and scan_out are timed at 10 ns each way in the 40 ns shift
@@ -181,7 +185,8 @@ The supply pins are the TopMetal1 straps, VDD and VSS, running north to south. T
 is left to the chip. We assumed that the chip's TopMetal2 straps cross them on a 150 um
 pitch, starting half a pitch above the core's south edge, and feed the block there in the
 static drop analysis. The block's power and drop figures are at the typical corner with
-the testbench's workload: in run r15 (release 1.2), 81.0 mW on test=workload
-(5,253 cycles per symbol) and a static drop of 0.092% (1.11 mV) on the worse rail. Of the 3% that each rail
-may lose from the chip's supply pins to the cells, the block's own grid takes that 0.1%; the
+the testbench's workload: in run rb5 (revision B), 60.9 mW on test=workload
+(5,253 cycles per symbol) and a static drop of 0.141% (1.70 mV) on the worse rail, against
+81.0 mW and 0.092% in run r15 (release 1.2). Of the 3% that each rail
+may lose from the chip's supply pins to the cells, the block's own grid takes that 0.15%; the
 chip's grid above TopMetal1 has the rest, and its drop adds to the block's.
