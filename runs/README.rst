@@ -230,6 +230,83 @@ that decided something.
      - 0
      - 69,865 placed (ECO 1)
      - 939,322 (ECO 1)
+   * - rb0
+     - da07970 clean clone
+     - 2
+     - final database, sign-off power only
+     - +0.286 (flow)
+     - 0
+     - +0.061 (flow)
+     - 0
+     - 0
+     - 45,769 logic
+     - 890,442 (standard cells at global route)
+   * - fl1 to fl3
+     - rb0's commit with the tree, tie and SRAM buffer changes, on rb0's database
+     - 2
+     - clock tree (fl1, fl2), final database (fl3)
+     - +0.272 (fl3, flow)
+     - 0
+     - +0.048 (fl3, flow)
+     - 0
+     - 0
+     -
+     - 838,218 (fl3, standard cells)
+   * - rb1
+     - bcb17b7 clean clone (gating, spare cells)
+     - 2
+     - placement
+     - +0.278
+     - 0
+     - -0.292 (ideal clocks)
+     -
+     -
+     - 43,426 logic
+     -
+   * - rb2
+     - 486e799 clean clone (all revision B changes)
+     - 2
+     - sign-off (27 passed, crossings failed)
+     - +0.296
+     - 0
+     - +0.049
+     - 0
+     - 0
+     - 43,426 logic
+     - 876,920
+   * - ct1, rb3
+     - rb2 with gate feeds of eight (720ac77)
+     - 2
+     - clock tree (ct1), sign-off (rb3, 27 passed)
+     - +0.240 (rb3)
+     - 0
+     - +0.062 (rb3)
+     - 0
+     - 0
+     -
+     - 876,070 (rb3)
+   * - rb5
+     - 08c66a6 clean clone
+     - 2
+     - sign-off (27 passed, clock-pin slew failed)
+     - +0.200
+     - 0
+     - +0.079 func, +0.087 shift
+     - 0
+     - 0
+     - 43,567 logic, 64,184 placed
+     - 882,564
+   * - rb6
+     - rb5's routed database, ECO stage of 2112095
+     - 2
+     - sign-off (parasitics failed, three detour nets unrouted)
+     - +0.188 (flow)
+     - 0
+     - +0.064 (flow)
+     - 0
+     - 0
+     -
+     -
 
 Records:
 
@@ -248,5 +325,6 @@ Records:
 - r14_worst_paths.rst: the worst setup and hold path of each path class in r14 (``make worst-paths``)
 - signoff.csv: the figures of r13 for ``pnce``, written by ``signoff run --record`` on its build with its views committed (r14 and r15 lie within the record check's bounds of them), and of r15 for ``pnce_eco1``
 - p1_power_r15.rst: release 1.2's power and area split by class, unit and clock level, the clock gates' duties and the hold multiplexers, the evidence for revision B (``make power-record``)
+- b1_revision_b.rst: rb0 to rb6, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
 - e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2
-- layout.png: the routed layout of release 1.2, r15's ECO database (``scripts/layout_picture.py`` on ``build/eco1/final.gds``)
+- layout.png: the routed layout of revision B, rb5's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)
