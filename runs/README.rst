@@ -307,6 +307,17 @@ that decided something.
      - 0
      -
      -
+   * - rb7
+     - rb6's folder at ac24ce9 (ECO stage and later redone on rb5's routed database)
+     - 2
+     - sign-off (29 passed, rebuilt failed on rb5's views); release run on its build
+     - +0.215
+     - 0
+     - +0.073 func, +0.074 shift
+     - 0
+     - 0
+     - 43,567 logic, 64,190 placed
+     - 882,706
 
 Records:
 
@@ -325,6 +336,6 @@ Records:
 - r14_worst_paths.rst: the worst setup and hold path of each path class in r14 (``make worst-paths``)
 - signoff.csv: the figures of r13 for ``pnce``, written by ``signoff run --record`` on its build with its views committed (r14 and r15 lie within the record check's bounds of them), and of r15 for ``pnce_eco1``
 - p1_power_r15.rst: release 1.2's power and area split by class, unit and clock level, the clock gates' duties and the hold multiplexers, the evidence for revision B (``make power-record``)
-- b1_revision_b.rst: rb0 to rb6, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
+- b1_revision_b.rst: rb0 to rb7, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
 - e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2
 - layout.png: the routed layout of revision B, rb5's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)

@@ -1,4 +1,4 @@
-b1: revision B runs (rb0 to rb3)
+b1: revision B runs (rb0 to rb7)
 ================================
 
 Revision B folds ECO 1 into the RTL, gates the registers that hold, sizes the clock tree
@@ -176,3 +176,48 @@ were made before the incremental router's start::
 The buffers are now made after it (ac24ce9), and rb7 reruns the stage from the same routed
 database.
 
+Release run: rb7
+----------------
+
+rb7 is rb6's folder with ``make signoff`` at ac24ce9, which redid the routed ECO stage and
+everything after it from rb5's routed database. The stage moved 25 reg_clk clock pins of
+six leaves to six buffers, and every new net was routed. Sign-off passed 29 checks and
+failed only ``rebuilt``, whose committed views were rb5's::
+
+  PASS  parasitics   3 of 3 items passed
+  PASS  clocks       16 of 16 items passed
+  SIGNOFF FAIL pnce (not signed off): 29 passed; failed: rebuilt; not applicable: lock,
+  frozen, levels, faults
+
+Every own check passed::
+
+  core_clk insertion (late)            2.578 ns  bist_rdata\[37\]$_SDFF_PN0_/CLK
+  core_clk skew                        0.442 ns
+  core_clk boundary worst offset       0.250 ns  bist_rdata[37]$_SDFF_PN0_/CLK
+  reg_clk  insertion (late)            0.647 ns  u_regs.u_handshake.hold_wdata\[0\]$_DFFE_PP_/CLK
+  208 registers, largest 10 leaf pins, limit 32
+  PASS check_fanout
+
+The views and the record's figures were then taken from rb7 and the pending list emptied
+(feffdf6), and ``signoff run signoff/pnce.toml --release`` ran in the project's checkout on
+rb7's build.
+
+================================= ============ ============ ============
+figure                            r15 (1.2)    rb5          rb7
+================================= ============ ============ ============
+power, typical (mW)               81.0         60.9         60.9
+setup, slow (ns)                  +0.315       +0.200       +0.215
+hold, fast func / shift (ns)      +0.083 /     +0.079 /     +0.073 /
+                                  +0.100       +0.087       +0.074
+insertion, slow (ns)              2.464        2.556        2.578
+skew, slow (ns)                   0.505        0.420        0.442
+port registers from mean (ns)     0.252        0.236        0.250
+clock-pin slew, typical (ps)      97.4         312.2        73.6
+cell area (um2)                   939,322      882,564      882,706
+================================= ============ ============ ============
+
+Not checked or open: no clean checkout has run ``make signoff`` through ac24ce9's ECO stage
+in one go (rb7 reused rb5's stages up to detailed routing, whose scripts and inputs did
+not change). Insertion and setup margins are thinner than release 1.2's, for the reasons in
+the README's table. Internal clock tree pins at the end of the south row detours were not
+held to the typical 150 ps, which sign-off applies to register clock pins.
