@@ -8,10 +8,9 @@ interface specification (Cascais-PNCE interface).
 Release 1.2 added two read-only registers, CPE_RE at 0x09 and CPE_IM at 0x0A, which return
 the common phase error J0 of the last symbol whose second solve has completed. The host
 reads CPE_RE first and then CPE_IM, and the pair comes from one symbol (Cascais-PNCE
-interface, Common phase error). Revision B has them in its RTL, with the same ports, pins
-and abstract as releases 1.1 and 1.2. It draws 60.9 mW instead of 81.0 mW and carries
-spare cells for metal-only ECOs, but it is not signed off yet (see the README), so chip
-integration keeps release 1.2 until it is.
+interface, Common phase error). Release 2.0 (revision B) has them in its RTL, with the
+same ports, pins and abstract as releases 1.1 and 1.2. It draws 60.9 mW instead of 81.0 mW
+and carries spare cells for metal-only ECOs. Chip integration takes release 2.0.
 
 Views
 -----
@@ -19,7 +18,7 @@ Views
 ``make signoff`` rebuilds every view from the committed files into ``build/pnce/``, from
 the final routed database. Release 1.2 (commit 4b1e872, run r15) had its views built by
 ECO 1's stage into ``build/eco1/`` and committed in ``views/eco1/`` of that commit.
-``views/`` now holds revision B's abstract and timing models from run rb5
+``views/`` now holds release 2.0's abstract and timing models from run rb7
 (``make update-views``). The abstract equals releases 1.1 and 1.2's, since no pin or
 obstruction moved. GDS, netlist and SPEF stay build outputs:
 
@@ -47,14 +46,14 @@ Clocks and budgets
 
 core_clk is shared with the FFT and the demapper. The block's insertion delay is held to
 at most 2.7 ns at the slow corner, so that the chip can balance the three blocks, and the
-port registers form a skew group within 0.3 ns of their mean arrival. In run rb5
-(revision B) the port registers' mean arrival of core_clk, as sign-off reports it, is
-2.146 ns at the slow corner, 1.363 ns at typical and 0.925 ns at the fast corner
-(reg_clk 0.475, 0.303 and 0.205 ns), and the latest register arrives at 2.556 ns slow and
-1.160 ns fast (scripts/check_clock.tcl). In run r15 (release 1.2) the mean was 2.033,
+port registers form a skew group within 0.3 ns of their mean arrival. In run rb7
+(release 2.0) the port registers' mean arrival of core_clk, as sign-off reports it, is
+2.155 ns at the slow corner, 1.375 ns at typical and 0.936 ns at the fast corner
+(reg_clk 0.498, 0.315 and 0.212 ns), and the latest register arrives at 2.578 ns slow and
+1.176 ns fast (scripts/check_clock.tcl). In run r15 (release 1.2) the mean was 2.033,
 1.301 and 0.892 ns (reg_clk 0.504, 0.323 and 0.217 ns). The project's clock check
 (scripts/check_clock.tcl, run by ``make signoff`` at the slow and fast corners) gives 2.199
-and 0.957 ns for that mean in rb5 (2.040 and 0.901 ns in r15). The chip's tree should reach the FFT and the
+and 0.966 ns for that mean in rb7 (2.040 and 0.901 ns in r15). The chip's tree should reach the FFT and the
 demapper that much later than this block's clock pin. The port budgets count from that mean arrival:
 
 ================ ========= ============================
@@ -87,7 +86,7 @@ core_rst_n is low, and an access needs core_rst_n low on the cycles on either si
 Scan and BIST
 -------------
 
-The nine chains are stitched by location after placement. In revision B (run rb5) the
+The nine chains are stitched by location after placement. In release 2.0 (runs rb5 and rb7) the
 eight core_clk chains hold 647, 640, 641, 640, 640, 640, 640 and 634 flops, and the reg_clk
 chain holds 89, 5,211 flops in all. The 98 spare flops stay outside the chains. In release
 1.2 the core_clk chains held 633 to 635 flops, except chain 1 with 683, which took the 48
@@ -185,8 +184,8 @@ The supply pins are the TopMetal1 straps, VDD and VSS, running north to south. T
 is left to the chip. We assumed that the chip's TopMetal2 straps cross them on a 150 um
 pitch, starting half a pitch above the core's south edge, and feed the block there in the
 static drop analysis. The block's power and drop figures are at the typical corner with
-the testbench's workload: in run rb5 (revision B), 60.9 mW on test=workload
-(5,253 cycles per symbol) and a static drop of 0.141% (1.70 mV) on the worse rail, against
+the testbench's workload: in run rb7 (release 2.0), 60.9 mW on test=workload
+(5,253 cycles per symbol) and a static drop of 0.142% (1.70 mV) on the worse rail, against
 81.0 mW and 0.092% in run r15 (release 1.2). Of the 3% that each rail
 may lose from the chip's supply pins to the cells, the block's own grid takes that 0.15%; the
 chip's grid above TopMetal1 has the rest, and its drop adds to the block's.

@@ -338,4 +338,4 @@ Records:
 - p1_power_r15.rst: release 1.2's power and area split by class, unit and clock level, the clock gates' duties and the hold multiplexers, the evidence for revision B (``make power-record``)
 - b1_revision_b.rst: rb0 to rb7, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
 - e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2
-- layout.png: the routed layout of revision B, rb5's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)
+- layout.png: the routed layout of release 2.0, rb7's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)

@@ -10,56 +10,72 @@ the tones, the channel, the decisions and the output.
 
 ![routed layout](runs/layout.png)
 
-The picture is the routed layout of revision B (run rb5, final.gds with the kit's layer
+The picture is the routed layout of release 2.0 (run rb7, final.gds with the kit's layer
 colours, SRAMs in yellow along the north and south edges), drawn by
 `scripts/layout_picture.py`.
 
-## Status: revision B, not signed off yet; release 1.2 signed off
+## Status: signed off, release 2.0
 
-Revision B is the first full-layer revision after ECO 1 (specification, Power). ECO 1's
-RTL and model changes are folded into `rtl/` and `model/`, the bench and cases are release
-1.2's, and registers that hold most cycles sit behind 29 new clock gates (37 in all). The clock tree is
-sized for its loads, tie cells are shared, SRAM pin buffers are kept only where needed,
-and 49 groups of spare cells (1.46% of release 1.2's cell area) are placed for metal-only
-ECOs. The plan and its review are in the specification and the review table.
+Release 2.0 is revision B, the first full-layer revision after ECO 1 (specification,
+Power). ECO 1's RTL and model changes are folded into `rtl/` and `model/`, the bench and
+cases are release 1.2's, and registers that hold most cycles sit behind 29 new clock
+gates (37 in all). The clock tree is sized for its loads, tie cells are shared, SRAM pin
+buffers are kept only where needed, and 49 groups of spare cells (1.46% of release 1.2's
+cell area) are placed for metal-only ECOs. The plan and its review are in the
+specification and the review table. Release 2.0's design, views and record are those of
+feffdf6, and the commits after it add documents.
 
-Run rb5 (`make signoff` in a clean clone of 08c66a6, run record "b1: revision B runs")
-built revision B and ran sign-off: 27 checks passed, and `clocks` failed on the clock-pin
-slew at the typical corner (312.22 ps against 150 ps on 5 of 5,211 pins, reg_clk handshake
-registers reached round the south macro row), besides `rebuilt` and `record`, which held
-release 1.1's views and figures. Every own check passed (floorplan and scan, pin order on
-the placed and final databases, X check, latency 22, clock, fanout, scan shift through
-nine chains). The views in `views/` and the figures in `runs/signoff.csv` were then taken
-from rb5. The routed ECO stage now buffers such registers (`flow/eco.tcl`), and rb6 and
-rb7 rerun that stage on rb5's routed database. The open item stands in `signoff/pending`,
-so revision B is not signed off and no release 2.0 is claimed.
+How it was built and signed off (run record "b1: revision B runs"):
 
-Against release 1.2 (r15), rb5 draws 60.9 mW instead of 81.0 mW at the typical corner on the
-workload (goal 70.0), with 882,564 um2 of cells instead of 939,322:
+- rb5, `make signoff` in a clean clone of 08c66a6 with an empty HOME, built every stage and
+  ran sign-off and the own checks: 27 checks and every own check passed, and `clocks`
+  failed on the clock-pin slew at the typical corner (312.22 ps against 150 ps on 5 of
+  5,211 pins, reg_clk registers reached round the south macro row). `rebuilt` and `record`
+  failed too, since they held release 1.1's views and figures.
+- The routed ECO stage (`flow/eco.tcl`) now gives registers above the south macro row on a
+  leaf below it a buffer of their own (2112095, ac24ce9). rb7 is rb5's build with that
+  stage rerun by `make signoff` at ac24ce9, which redid the ECO stage and everything after
+  it: 29 checks passed, clocks among them, and only `rebuilt` failed, since the views were
+  rb5's. Every own check passed: floorplan and scan, pin order on the placed and final
+  databases, X check, write-back latency 22, clock at both corners and modes, fanout
+  (largest copy 10 leaf pins), scan shift through the nine chains.
+- The views in `views/` and the figures in `runs/signoff.csv` were taken from rb7, and
+  `signoff run signoff/pnce.toml --release` in the project's checkout on rb7's build gave
+  `SIGNOFF PASS pnce: 31 passed; not applicable: frozen, levels, faults`, with lock,
+  rebuilt, goals and record among the passed checks. `signoff/pending` is empty.
 
-| figure | release 1.2 (r15) | revision B (rb5) | note |
+No clean checkout has yet run `make signoff` through ac24ce9's routed ECO stage in one go.
+rb7 reused rb5's stages up to detailed routing, which make kept because their scripts and
+inputs hash the same at 08c66a6 and ac24ce9. rb8, a clean clone of feffdf6, was started to
+run it in one go (run record "b1: revision B runs").
+
+Against release 1.2 (r15), release 2.0 draws 60.9 mW instead of 81.0 mW at the typical
+corner on the workload (goal 70.0), with 882,706 um2 of cells instead of 939,322:
+
+| figure | release 1.2 (r15) | release 2.0 (rb7) | note |
 |---|---|---|---|
 | power, typical, workload | 81.0 mW | 60.9 mW | clock 30.0 to 17.9, registers 26.2 to 19.9, logic 21.2 to 19.4, SRAMs 3.7 |
-| cell area | 939,322 um2 | 882,564 um2 | ties 35,214 to 7,018 um2, spare cells 13,692 um2 included |
+| cell area | 939,322 um2 | 882,706 um2 | ties 35,214 to 7,018 um2; spare cells, 13,692 um2, included |
 | logic cells at synthesis | 45,769 | 43,567 | hold multiplexers replaced by gates |
 | starting utilization | 54.02% | 53.72% | spare cells included |
-| setup, slow | +0.315 ns | +0.200 ns | thinner: u_recip.norm_shift to u_recip.seed_x0 behind the reciprocal gate's strip tree |
-| hold, fast func / shift | +0.083 / +0.100 ns | +0.079 / +0.087 ns | thinner by 4 and 13 ps |
-| insertion, slow / fast | 2.464 / 1.118 ns | 2.556 / 1.160 ns | thinner: each gated tree has a feed, the gate and its driver above the leaves |
-| skew, slow / fast | 0.505 / 0.252 ns | 0.420 / 0.244 ns | better |
-| port registers from their mean, slow | 0.252 ns | 0.236 ns | better (sign-off's port skew 0.259 to 0.288 ns, limit 0.5) |
-| clock-pin slew, typical | 97.4 ps | 312.2 ps | over on 5 pins, open item |
-| static IR drop | 0.092% | 0.141% | the clock tree's smaller buffers sit on the same grid |
+| setup, slow | +0.315 ns | +0.215 ns | thinner: the worst path runs in the reciprocal (u_recip.norm_shift to u_recip.seed_x0), behind the reciprocal gate's strip tree |
+| hold, fast func / shift | +0.083 / +0.100 ns | +0.073 / +0.074 ns | thinner by 10 and 26 ps, repaired to the flow's 0.04 ns margin |
+| insertion, slow / fast | 2.464 / 1.118 ns | 2.578 / 1.176 ns | thinner: each gated tree has a feed, the gate and its driver above the leaves |
+| skew, slow / fast | 0.505 / 0.252 ns | 0.442 / 0.257 ns | better at slow |
+| port registers from their mean, slow / fast | 0.252 / 0.113 ns | 0.250 / 0.154 ns | about the same at slow, thinner at fast (sign-off's port skew 0.259 to 0.300 ns, limit 0.5) |
+| clock-pin slew, typical | 97.4 ps | 73.6 ps | better |
+| static IR drop | 0.092% | 0.142% | the smaller clock buffers on the same grid |
 | DRC, LVS, antenna | clean | clean | |
-| coverage, mutants | 99.65 / 99.14%, 93.3 / 75.0% | 99.65 / 99.13%, 93.3 / 80.0% | |
+| coverage, mutants | 99.65 / 99.14%, 93.3 / 75.0% | 99.65 / 99.13%, 93.3 / 80.0% | one survivor not analysed, listed in the verification notes |
 
-Releases so far, each signed off by `signoff run --release` on the run named:
+Releases, each signed off by `signoff run --release` on the run named:
 
 | release | commit | run | what it is |
 |---|---|---|---|
 | 1.0 | 60c7ebe | r12 | first sign-off |
 | 1.1 | 6178f87 (design and views of d222c9f) | r14, rebuilt byte for byte by r15 at e8085ca | flow on sign-off's cell Liberty, views characterized per corner |
 | 1.2 | 4b1e872 (design, ECO stage and views), record in c9ae2b1 and 8bdffec | r15 | release 1.1 with ECO 1 (CPE_RE 0x09, CPE_IM 0x0A) made on its routed database |
+| 2.0 | feffdf6 | rb5 and rb7 | revision B: ECO 1 in the RTL, finer clock gating, a tree sized for its loads, spare cells |
 
 Release 1.2 was built from release 1.1's routed database by the ECO stage and patches
 that lived in `eco/` up to 8bdffec. They applied to release 1.1's RTL only, so they left
@@ -67,45 +83,44 @@ main with revision B and stay in history. In r15, `make signoff` at e8085ca rebu
 release 1.1 byte for byte as r14 and gave `SIGNOFF PASS pnce: 30 passed`, `make eco1` at
 23b1870 built the ECO, and `signoff run signoff/pnce_eco1.toml --release` at 4b1e872 on
 r15's build gave `SIGNOFF PASS pnce_eco1: 32 passed`. The record is in the run record
-"e1 and r15: ECO 1 on release 1.1's database". Chip integration keeps release 1.2 until
-revision B is signed off.
+"e1 and r15: ECO 1 on release 1.1's database".
 
 ## Targets
 
-Revision B, measured on run rb5's final database by `signoff run signoff/pnce.toml` unless
+Release 2.0, measured on run rb7's final database by `signoff run signoff/pnce.toml` unless
 a script is named. The runs are listed in the run table ("Runs", in `runs/`).
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
-| core clock, slow corner (1.08 V, 125 C) | 7.272 ns, setup slack >= 0 | +0.200 ns | rb5 | yes |
-| hold, every corner | >= 0 | +0.079 ns fast func, +0.087 ns fast shift | rb5 | yes |
-| register-port clock | 20 ns, asynchronous | met within the setup figure above | rb5 | yes |
-| scan shift | 40 ns | setup +26.6 ns slow, hold +0.087 ns fast | rb5 | yes |
-| setup uncertainty | 0.22 ns core, 0.6 ns port | in the SDC, sdc check passes | rb5 | yes |
-| port budgets | 2.6 / 3.3 ns, 10 ns on the port | in the SDC, sdc check passes | rb5 | yes |
-| insertion delay | <= 2.7 ns | 2.556 ns slow, 1.160 ns fast | rb5 (scripts/check_clock.tcl) | yes |
-| skew | <= 0.6 ns | 0.420 ns slow, 0.244 ns fast | rb5 (scripts/check_clock.tcl) | yes |
-| port registers from their mean | <= 0.3 ns | 0.236 ns slow, 0.147 ns fast | rb5 (scripts/check_clock.tcl) | yes |
-| clock-pin slew, typical | <= 150 ps | 312.2 ps | rb5 | no |
-| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all pass | rb5 | yes |
-| power (revision B goal) | <= 70.0 mW typical, workload | 60.9 mW (clock 17.9, registers 19.9, logic 19.4, SRAMs 3.7) | rb5 | yes |
-| cell area (revision B goal) | <= 939,322 um2 (release 1.2) | 882,564 um2, spare cells included | rb5 | yes |
-| starting utilization | 54% +- 0.5 | 53.72% with the spare cells (core 1777.92 x 1118.88 um) | rb5 (scripts/check_floorplan.tcl) | yes |
-| outline | die 1,997,000 to 2,058,000 um2, aspect 1.5 to 1.7 | 2,050,351 um2, 1.58 | rb5 | yes |
-| static IR drop | <= 3% per rail | 0.141% (1.70 mV) at 60.9 mW typical, fed at the assumed 150 um strap crossings | rb5 | yes |
-| broadcast fanout | <= 32 leaf pins a copy | check passes | rb5 (scripts/check_fanout.tcl) | yes |
-| cycles per symbol | <= 10,500/LANES + 300 = 5,550 | 5253 (test=workload, the run whose activity the power figure uses) | rb5 bench | yes |
-| MAC lanes | 2 to 4 | 2 | rb5 bench | yes |
-| write-back latency | <= 22 cycles | 22 | rb5 (tb/unit/run_latency.sh) | yes |
-| size | about 46,000 logic cells (ceiling 62,000) | 43,567 logic cells at synthesis, 64,184 placed with buffers, diodes and taps | rb5 | yes |
-| routing layers | signals Metal1 to Metal5, supplies up to TopMetal1 | as built; routing check passes | rb5 | yes |
-| DRC, LVS | clean | DRC 0 markers, LVS clean | rb5 | yes |
-| antenna | clean | clean | rb5 | yes |
-| equivalence, RTL check, crossings | pass | pass | rb5 | yes |
-| coverage | 90% lines and branches | 99.65% and 99.13% | rb5 | yes |
-| mutants | 85% and 70% | 93.3% and 80.0% | rb5 | yes |
-| scan chains | 9 chains flush | 9 chains, 5,211 flops, flushed on the final netlist | rb5 (scripts/run_scan_shift.sh) | yes |
-| pin order | committed list equals the layout | equal on the final database | rb5 (make check-pin-order-final) | yes |
+| core clock, slow corner (1.08 V, 125 C) | 7.272 ns, setup slack >= 0 | +0.215 ns | rb7 | yes |
+| hold, every corner | >= 0 | +0.073 ns fast func, +0.074 ns fast shift | rb7 | yes |
+| register-port clock | 20 ns, asynchronous | met within the setup figure above | rb7 | yes |
+| scan shift | 40 ns | setup +26.6 ns slow, hold +0.074 ns fast | rb7 | yes |
+| setup uncertainty | 0.22 ns core, 0.6 ns port | in the SDC, sdc check passes | rb7 | yes |
+| port budgets | 2.6 / 3.3 ns, 10 ns on the port | in the SDC, sdc check passes | rb7 | yes |
+| insertion delay | <= 2.7 ns | 2.578 ns slow, 1.176 ns fast | rb7 (scripts/check_clock.tcl) | yes |
+| skew | <= 0.6 ns | 0.442 ns slow, 0.257 ns fast | rb7 (scripts/check_clock.tcl) | yes |
+| port registers from their mean | <= 0.3 ns | 0.250 ns slow, 0.154 ns fast | rb7 (scripts/check_clock.tcl) | yes |
+| clock-pin slew, typical | <= 150 ps | 73.6 ps | rb7 | yes |
+| slew, capacitance, fanout, port buffers | Liberty and SDC limits | all pass | rb7 | yes |
+| power (revision B goal) | <= 70.0 mW typical, workload | 60.9 mW (clock 17.9, registers 19.9, logic 19.4, SRAMs 3.7) | rb7 | yes |
+| cell area (revision B goal) | <= 939,322 um2 (release 1.2) | 882,706 um2, spare cells included | rb7 | yes |
+| starting utilization | 54% +- 0.5 | 53.72% with the spare cells (core 1777.92 x 1118.88 um) | rb7 (scripts/check_floorplan.tcl) | yes |
+| outline | die 1,997,000 to 2,058,000 um2, aspect 1.5 to 1.7 | 2,050,351 um2, 1.58 | rb7 | yes |
+| static IR drop | <= 3% per rail | 0.142% (1.70 mV) at 60.9 mW typical, fed at the assumed 150 um strap crossings | rb7 | yes |
+| broadcast fanout | <= 32 leaf pins a copy | check passes | rb7 (scripts/check_fanout.tcl) | yes |
+| cycles per symbol | <= 10,500/LANES + 300 = 5,550 | 5253 (test=workload, the run whose activity the power figure uses) | rb7 bench | yes |
+| MAC lanes | 2 to 4 | 2 | rb7 bench | yes |
+| write-back latency | <= 22 cycles | 22 | rb7 (tb/unit/run_latency.sh) | yes |
+| size | about 46,000 logic cells (ceiling 62,000) | 43,567 logic cells at synthesis, 64,190 placed with buffers, diodes and taps | rb7 | yes |
+| routing layers | signals Metal1 to Metal5, supplies up to TopMetal1 | as built; routing check passes | rb7 | yes |
+| DRC, LVS | clean | DRC 0 markers, LVS clean | rb7 | yes |
+| antenna | clean | clean | rb7 | yes |
+| equivalence, RTL check, crossings | pass | pass | rb7 | yes |
+| coverage | 90% lines and branches | 99.65% and 99.13% | rb7 | yes |
+| mutants | 85% and 70% | 93.3% and 80.0% | rb7 | yes |
+| scan chains | 9 chains flush | 9 chains, 5,211 flops, flushed on the final netlist | rb7 (scripts/run_scan_shift.sh) | yes |
+| pin order | committed list equals the layout | equal on the final database | rb7 (make check-pin-order-final) | yes |
 
 ## RTL freeze
 
@@ -133,7 +148,7 @@ from a report, a review or a failing test, named in its commit.
 | `signoff/` | the sign-off configuration `pnce.toml`, the locked limits, the power sources and the open items (`pending`) |
 | `doc/` | specification (`plan.rst`), interface, review table, verification notes, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off abstract and timing models of revision B from rb5, generated (see `views/README.rst`) |
+| `views/` | the hand-off abstract and timing models of release 2.0 from rb7, generated (see `views/README.rst`) |
 
 ## Tools
 
