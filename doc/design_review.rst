@@ -339,8 +339,8 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
      - high
      - ``equalized`` has a gate of its own with the two-term enable (Power, Clock gating
        table)
-     - The shadow copy of ``equalized`` in the array's unit bench, compared every cycle, and
-       the bit-exact ``test=workload`` run.
+     - The MAC array shadow assertions in the latency bench (equalized has its own, seen to
+       fail on a wrong enable) and the release bench in rb5 and rb7
    * - B-R2
      - A spare flop with CLK tied low stops the flow and fails sign-off. (1) ``stitch_scan_chains``
        in flow/global_place.tcl runs on every cell with SCE and SCD, and ``flop_clock_port``
@@ -357,9 +357,8 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
        placement stage's constraint check leaves out exactly their clock pins. Sign-off's
        early run on the placed database passes constrained with them. Should the final
        sign-off refuse them, they are clocked and stitched instead
-     - The CI flow through global placement with the spare step in place, and
-       ``signoff run --early`` with ``--only structure,equiv,constrained`` on the first
-       placed database.
+     - sign-off's early run on rb1's placement, and structure, equiv, lvs and constrained in
+       the sign-off of rb5 and rb7, all passed with the spares
    * - B-R3
      - The BIST port stage is gated on "the sampled bist_en and its later stages" except
        ``bist_sampled.en``. Take core_rst_n low for 4 cycles, then drive bist_en, bist_sel = 2,
@@ -399,7 +398,7 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
      - medium
      - Table corrected to 53.1 to 53.4%. The outline stays, the spare share is not sized to
        reach the band, and the miss is listed with its figure
-     - check_floorplan.tcl and the floorplan report on the first revision B floorplan.
+     - The floorplan report and check of rb1: 53.72% with the spares, inside the band
    * - B-R6
      - The plan keeps the strip feeds at buf_16. flow/cts.tcl creates each strip sibling from
        the leaf's own master (``[$leaf getMaster]``), so a buf_8-only buffer list makes the
@@ -424,10 +423,10 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
        stay at or below release 1.2's 2.464 ns, as the plan asks. The always-on gate copies and
        splits (about 3.35 and 34 uW each in r15) add about 1 mW that the saving does not count.
      - medium
-     - One gate feed per group of at most eight gate copies, placed among them, and the
-       copies and feeds counted in the power estimate
-     - The cts_gates, cts_balance and latency reports of the first revision B clock tree, and
-       check_clock.tcl insertion at slow.
+     - One gate feed per group of at most eight gate copies, at the tap as before. The
+       copies and feeds are in the power figures of rb5 and rb7
+     - ct1 and rb3: latest gated tree mean at the tree stage 2.591 to 2.465 ns, insertion
+       2.656 to 2.550 ns (scripts/check_clock.tcl)
    * - B-R8
      - The plan says the tree copies and balances every gate on a port clock. cts.tcl copies
        gates and adds drivers only for core_clk sinks, and the balance loop leaves out gates
@@ -439,7 +438,8 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
      - low
      - reg_clk registers stay ungated, and the plan says that only core_clk gates are
        added
-     - check_clock.tcl at each corner, reg_clk boundary offset.
+     - rb2 failed the port window on the skid gate (0.689 ns), which then went too; rb5 and
+       rb7 pass it (0.236 and 0.250 ns)
    * - B-R9
      - The modes paragraph drops the accumulators' unit gate, and the table moves the eight
        words to their own gates. ``u_acc_gate`` also clocks ``acc_in_re``/``acc_in_im``

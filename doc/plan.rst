@@ -505,8 +505,8 @@ corner, and buf_8 was 0.06 to 0.08 ns slower than buf_16 per stage on the 90 to 
 an inner level (run fl1), so every tree buffer whose net carries more than 60 fF goes back
 to buf_16 after the tree is built (about 200 of 1,100 in fl2 and fl3). The strip feeds, which drive the detour wire around the south
 macro row (0.12 pF on average in r15), are named buf_16 in the script rather than taken
-from their leaf. Each tap's gate copies get one feed per group of at most eight, placed
-among them, so that the new gates do not add a split level below the feeds. Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
+from their leaf. Each tap's gate copies get one feed per group of at most eight, so that
+the new gates do not add a split level below the feeds. Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
 cut slow insertion from 2.464 to 2.416 ns and skew from 0.505 to 0.460 ns, and raised the
 worst typical clock-pin slew from 97 to 125 ps (limit 150). buf_4 would save 4 mW more, but
 its typical slew of 193 ps breaks the limit. The trunk, the taps and the strip feeds keep
@@ -582,7 +582,10 @@ revision B                                                       53.1 to 53.4%
 
 The target is 54% within 0.5, so even with the spare share at 2% the figure falls about
 0.1 to 0.4 points short, unless gating removes less than about 26,300 um2. The outline
-stays, the miss is listed with its figure, and no cell is added to reach a size.
+stays, a miss is listed with its figure, and no cell is added to reach a size. As built,
+gating removed less than the estimate (639,669 um2 without buffers at synthesis, 20,277 less
+than release 1.2), and the floorplan starts at 53.72% with the spares at 1.46% (run rb1),
+inside the band.
 
 Power grid
 ----------
