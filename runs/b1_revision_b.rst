@@ -221,3 +221,6 @@ in one go (rb7 reused rb5's stages up to detailed routing, whose scripts and inp
 not change). Insertion and setup margins are thinner than release 1.2's, for the reasons in
 the README's table. Internal clock tree pins at the end of the south row detours were not
 held to the typical 150 ps, which sign-off applies to register clock pins.
+
+rb8, a clean clone of feffdf6 with an empty HOME, was started to run ``make signoff`` in one
+go. It had reached global routing when this record was written, so its result is not in it.
