@@ -223,4 +223,6 @@ the README's table. Internal clock tree pins at the end of the south row detours
 held to the typical 150 ps, which sign-off applies to register clock pins.
 
 rb8, a clean clone of feffdf6 with an empty HOME, was started to run ``make signoff`` in one
-go. It had reached global routing when this record was written, so its result is not in it.
+go. Its routed database (``7_route.odb``, before the ECO stage) came out byte for byte as
+rb5's, which rb7 started from. The rest of rb8 had not finished when this record was
+written, so its sign-off result is not in it.

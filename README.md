@@ -46,8 +46,9 @@ How it was built and signed off (run record "b1: revision B runs"):
 
 No clean checkout has yet run `make signoff` through ac24ce9's routed ECO stage in one go.
 rb7 reused rb5's stages up to detailed routing, which make kept because their scripts and
-inputs hash the same at 08c66a6 and ac24ce9. rb8, a clean clone of feffdf6, was started to
-run it in one go (run record "b1: revision B runs").
+inputs hash the same at 08c66a6 and ac24ce9. rb8, a clean clone of feffdf6 started to run it in one go,
+rebuilt the routed database (7_route.odb) byte for byte as rb5's (run record "b1: revision
+B runs").
 
 Against release 1.2 (r15), release 2.0 draws 60.9 mW instead of 81.0 mW at the typical
 corner on the workload (goal 70.0), with 882,706 um2 of cells instead of 939,322:
