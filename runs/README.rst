@@ -318,6 +318,17 @@ that decided something.
      - 0
      - 43,567 logic, 64,190 placed
      - 882,706
+   * - rb8
+     - feffdf6 clean clone
+     - 2
+     - make signoff in one go: SIGNOFF PASS (30 passed), every own check passed
+     - +0.215
+     - 0
+     - +0.073 func, +0.074 shift
+     - 0
+     - 0
+     - 43,567 logic, 64,190 placed
+     - 882,706
 
 Records:
 
@@ -336,6 +347,6 @@ Records:
 - r14_worst_paths.rst: the worst setup and hold path of each path class in r14 (``make worst-paths``)
 - signoff.csv: the figures of r13 for ``pnce``, written by ``signoff run --record`` on its build with its views committed (r14 and r15 lie within the record check's bounds of them), and of r15 for ``pnce_eco1``
 - p1_power_r15.rst: release 1.2's power and area split by class, unit and clock level, the clock gates' duties and the hold multiplexers, the evidence for revision B (``make power-record``)
-- b1_revision_b.rst: rb0 to rb7, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
+- b1_revision_b.rst: rb0 to rb8, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
 - e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2
 - layout.png: the routed layout of release 2.0, rb7's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)

@@ -1,4 +1,4 @@
-b1: revision B runs (rb0 to rb7)
+b1: revision B runs (rb0 to rb8)
 ================================
 
 Revision B folds ECO 1 into the RTL, gates the registers that hold, sizes the clock tree
@@ -216,13 +216,20 @@ clock-pin slew, typical (ps)      97.4         312.2        73.6
 cell area (um2)                   939,322      882,564      882,706
 ================================= ============ ============ ============
 
-Not checked or open: no clean checkout has run ``make signoff`` through ac24ce9's ECO stage
-in one go (rb7 reused rb5's stages up to detailed routing, whose scripts and inputs did
-not change). Insertion and setup margins are thinner than release 1.2's, for the reasons in
+Not checked or open: insertion and setup margins are thinner than release 1.2's, for the reasons in
 the README's table. Internal clock tree pins at the end of the south row detours were not
 held to the typical 150 ps, which sign-off applies to register clock pins.
 
-rb8, a clean clone of feffdf6 with an empty HOME, was started to run ``make signoff`` in one
-go. Its routed database (``7_route.odb``, before the ECO stage) came out byte for byte as
-rb5's, which rb7 started from. The rest of rb8 had not finished when this record was
-written, so its sign-off result is not in it.
+rb8 is a clean clone of feffdf6 with an empty HOME, running ``make signoff`` in one go. Its
+``7_route.odb`` came out byte for byte as rb5's, and its ``7_eco.odb``, ``8_final.odb``,
+``8_final.v`` and both timing models as rb7's. Sign-off gave::
+
+  PASS  clocks       16 of 16 items passed
+  PASS  rebuilt      3 of 3 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS pnce: 30 passed; not applicable: lock, frozen, levels, faults
+
+Lock is not applicable in a clone without the locked limits beside it, and the release run
+in the project's checkout compared it. The own checks passed (floorplan and scan, pin
+order, X check, latency 22, clock at both corners and modes, fanout, and ``SCAN PASS: 9
+chains, 5211 flops``), and make signoff exited 0.

@@ -44,11 +44,12 @@ How it was built and signed off (run record "b1: revision B runs"):
   `SIGNOFF PASS pnce: 31 passed; not applicable: frozen, levels, faults`, with lock,
   rebuilt, goals and record among the passed checks. `signoff/pending` is empty.
 
-No clean checkout has yet run `make signoff` through ac24ce9's routed ECO stage in one go.
-rb7 reused rb5's stages up to detailed routing, which make kept because their scripts and
-inputs hash the same at 08c66a6 and ac24ce9. rb8, a clean clone of feffdf6 started to run it in one go,
-rebuilt the routed database (7_route.odb) byte for byte as rb5's (run record "b1: revision
-B runs").
+- rb8, `make signoff` in a clean clone of feffdf6 with an empty HOME, ran every stage in
+  one go. Its routed, ECO and final databases and both timing models came out byte for byte
+  as rb7's, and sign-off gave `SIGNOFF PASS pnce: 30 passed; not applicable: lock, frozen,
+  levels, faults` (lock is compared only in the project's checkout). The own checks passed
+  as in rb7 (floorplan and scan, pin order, X check, latency 22, clock, fanout, and the scan
+  shift through nine chains with 5,211 flops).
 
 Against release 1.2 (r15), release 2.0 draws 60.9 mW instead of 81.0 mW at the typical
 corner on the workload (goal 70.0), with 882,706 um2 of cells instead of 939,322:
@@ -76,7 +77,7 @@ Releases, each signed off by `signoff run --release` on the run named:
 | 1.0 | 60c7ebe | r12 | first sign-off |
 | 1.1 | 6178f87 (design and views of d222c9f) | r14, rebuilt byte for byte by r15 at e8085ca | flow on sign-off's cell Liberty, views characterized per corner |
 | 1.2 | 4b1e872 (design, ECO stage and views), record in c9ae2b1 and 8bdffec | r15 | release 1.1 with ECO 1 (CPE_RE 0x09, CPE_IM 0x0A) made on its routed database |
-| 2.0 | feffdf6 | rb5 and rb7 | revision B: ECO 1 in the RTL, finer clock gating, a tree sized for its loads, spare cells |
+| 2.0 | feffdf6 | rb7 (release run), rb8 (clean make signoff) | revision B: ECO 1 in the RTL, finer clock gating, a tree sized for its loads, spare cells |
 
 Release 1.2 was built from release 1.1's routed database by the ECO stage and patches
 that lived in `eco/` up to 8bdffec. They applied to release 1.1's RTL only, so they left
