@@ -152,6 +152,7 @@ formal-faults:
 	tb/formal/run_formal.sh --faults
 
 -include flow/backend.mk
+-include eco/eco2.mk
 # The command and each of the project's own checks run whatever the command
 # says, so that one call reports every miss.
 SIGNOFF_CHECKS := check-floorplan check-pin-order check-pin-order-final xcheck latency backend-checks

@@ -93,7 +93,8 @@ addr   name          access   bits
 0x03   TONE_INDEX    RW       [7:0] tone of the next ENTRY write
 0x04   ENTRY         W        [12] pilot flag, [11:0] point index on the 4096 grid
 0x05   STATUS        R, W1C   [0] core_restarted, [1] entry_error, [2] solve_fallback,
-                              [3] frame_error, [4] request_cut, [8] busy (read only)
+                              [3] frame_error, [4] request_cut, [5] cpe_fresh (read
+                              only), [6] cpe_missed, [8] busy (read only)
 0x06   FRAME_ERRORS  R, W     dropped symbols, saturating at 65535; a write clears it
 0x07   SYMBOLS       R, W     symbols written to the output buffer, wrapping; a write
                               clears it
@@ -109,7 +110,8 @@ Reset values are run = 0, SETTINGS = ACTIVE = 0x0002 (16-QAM, f = 0, train = 0),
 TONE_INDEX = 0, every counter and status bit 0, CPE_RE = 0x4000 and CPE_IM = 0x0000
 (J0 = 1). Unused bits read 0. Writes to the read-only registers are acknowledged and
 ignored. CPE_RE and CPE_IM come with release 1.2 (ECO 1). In release 1.1 both addresses
-read 0.
+read 0. STATUS.cpe_fresh and STATUS.cpe_missed come with release 2.1 (ECO 2). In release
+2.0 and earlier both bits read 0.
 
 Settings
 ~~~~~~~~
@@ -152,6 +154,9 @@ the clearing write sets the bit again.
   after both resets. A register reset alone does not set it.
 - solve_fallback is set when a solve found a pivot below its threshold or abs(J0) below 1/8
   and returned J = (0, 1, 0).
+- cpe_fresh and cpe_missed follow the common phase error captures and the CPE_RE reads
+  (next section). cpe_fresh is read only, and writing STATUS never changes it. cpe_missed
+  is sticky and cleared by writing 1, like the bits above.
 
 Common phase error
 ~~~~~~~~~~~~~~~~~~
@@ -174,6 +179,25 @@ completes. With the next symbol already waiting that is about 3,900 core cycles 
 LANES = 2, the time of its P1, S1, P2, P3 and S2. A host that must know the symbol reads
 CPE_RE within that time. To detect a pair broken by a core reset, the host clears
 STATUS.core_restarted before the CPE_RE read and reads STATUS after the CPE_IM read.
+
+From release 2.1 two STATUS bits tell the host whether it keeps up with the captures. Both
+count the CPE_RE reads that the core carries out, whether or not their data reach the host.
+
+- cpe_fresh is 1 while no CPE_RE read carried out by the core has returned the latest
+  capture. A capture sets it and a CPE_RE read clears it. A capture in the very cycle of a
+  CPE_RE read leaves it set, since that read returns the earlier capture.
+- cpe_missed is set by a capture that replaces a capture that no CPE_RE read has returned,
+  that is a capture while cpe_fresh is 1. A capture in the cycle of a CPE_RE read does not
+  set it, since that read returns the capture being replaced. Writing 1 to bit 6 clears it,
+  and a capture that sets it in the cycle of that write leaves it set.
+- Both are core-domain bits. The core reset clears them, and the register reset alone
+  leaves them as they are. CPE_RE and CPE_IM reads, STATUS reads and writes of bit 5 change
+  neither, except as stated.
+
+A host that polls reads STATUS and, when cpe_fresh is 1, reads CPE_RE and CPE_IM. A STATUS
+read after the pair with cpe_fresh = 0 and cpe_missed = 0 shows that the pair was the
+latest capture and that no capture was lost since the host last cleared cpe_missed. A
+capture that lands between the CPE_RE read and that STATUS read shows as cpe_fresh = 1.
 
 Requests that meet
 ------------------
@@ -210,6 +234,31 @@ core reset during a CPE_RE read                   ended with reg_ack (rdata 0x00
 register reset during a CPE_RE read               the core may still carry the read out and
                                                   reload CPE_IM, so the host starts the pair
                                                   again with a CPE_RE read
+capture and CPE_RE read in one core cycle, for    cpe_fresh stays 1 (the read returns the
+the status bits                                   earlier capture), cpe_missed unchanged
+capture while cpe_fresh is 1, no CPE_RE read in   cpe_missed set, cpe_fresh stays 1
+that cycle
+capture while cpe_fresh is 0                      cpe_fresh set, cpe_missed unchanged
+CPE_RE read with no capture since the last one    returns the same capture again, cpe_fresh
+                                                  stays 0, cpe_missed unchanged
+capture and a W1C of cpe_missed in one cycle      cpe_missed stays set if the capture sets it,
+                                                  else it is cleared
+W1C of STATUS with bit 5 set                      cpe_fresh unchanged
+core reset during a CPE_RE read, for the status   both bits 0 after the reset, with
+bits                                              core_restarted and request_cut set
+register reset during a CPE_RE read, for the      if the core carried the cut read out,
+status bits                                       cpe_fresh is 0 and the capture that it
+                                                  took counts as read: a later capture sets
+                                                  cpe_fresh but not cpe_missed, so that one
+                                                  capture can be lost without cpe_missed. If
+                                                  cpe_fresh reads 1 after the reset, either
+                                                  the read was dropped or a capture came
+                                                  since. Either way the next CPE_RE read
+                                                  returns the latest capture
+both resets together, for the status bits         both bits 0, CPE_RE 0x4000, CPE_IM 0x0000
+W1C of STATUS during the initialization pass      waits for the end of the pass like every
+                                                  request, then clears nothing (both bits
+                                                  are 0 after the core reset)
 ================================================= ==============================================
 
 Resets

@@ -600,3 +600,114 @@ joins VDD. TopMetal1 straps run north-south and are the block's supply pins VDD 
 TopMetal2 is left to the chip. Static drop is held to 3% on each rail at the workload's
 power, fed where the chip's TopMetal2 straps will cross the TopMetal1 pins, on an assumed
 150 um pitch that the integration notes state.
+
+ECO 2: capture status bits
+--------------------------
+
+Release 2.1 adds STATUS.cpe_fresh and STATUS.cpe_missed (interface specification, Status
+and Common phase error) to release 2.0's layout in metal only, so that wafers held before
+the metal layers can still take it. The RTL change is ``eco/rtl.patch``: two flops in the
+register file's status block, on the same clock, reset and scan as the other STATUS bits,
+and two more terms in the STATUS read.
+
+.. code-block:: text
+
+   cpe_fresh  <= capture | (cpe_fresh & ~cpe_read)
+   cpe_missed <= (capture & cpe_fresh & ~cpe_read) | (cpe_missed & ~(status_write & wdata[6]))
+   read[5]    <= (addr == STATUS) ? cpe_fresh  : read[5] of release 2.0
+   read[6]    <= (addr == STATUS) ? cpe_missed : read[6] of release 2.0
+
+capture is s2_done and cpe_read is the register file's CPE_RE read decode. Both bits are on
+the register file's gated clock (``u_regs_gate``), which stops during the initialization
+pass, so capture and cpe_read need no !initializing term. Release 2.0 reads 0 in STATUS bits
+5 and 6, so each read term is a 2-to-1 multiplexer on the existing read bit.
+
+Logic in spare gates
+~~~~~~~~~~~~~~~~~~~~
+
+The patch is written by hand from the function above, in the cells that every spare group
+holds, and checked against the resynthesized RTL by sign-off's equivalence check. The tap
+nets come from release 2.0's final netlist, in their existing polarity:
+
+====================== ============================================================ ===========
+tap                    found                                                        polarity
+====================== ============================================================ ===========
+capture_n              the input of the capture gate's enable NAND that is not on   low active
+                       the core reset tree (``u_capture_gate``)
+cpe_read_n             by function: the net equal to not(req and not write and      low active
+                       addr = 0x09) over the handshake's request registers
+status_write_n         by function: not(req and write and addr = 0x05)              low active
+status_select          by function: addr = 0x05                                     high active
+wdata_6                Q of ``u_handshake.core_wdata[6]``                           high active
+read_5, read_6         D of ``u_regs.core_rdata[5]`` and ``[6]``                    high active
+====================== ============================================================ ===========
+
+.. code-block:: text
+
+   fresh_hold_n  = NAND(cpe_fresh, cpe_read_n)             cpe_fresh and no read
+   fresh_next    = NAND(capture_n, fresh_hold_n)           D of cpe_fresh
+   missed_set    = NOR(capture_n, fresh_hold_n)            capture replaces an unread one
+   written       = NOR(status_write_n, cpe_missed_n)       STATUS write while set
+   cleared_n     = NAND(written, wdata_6)
+   keep_n        = NAND(cpe_missed, cleared_n)
+   missed_next   = MUX(S = keep_n, A0 = cpe_missed, A1 = missed_set)
+   rdata_5       = MUX(S = status_select, A0 = read_5, A1 = cpe_fresh)
+   rdata_6       = NAND(NOT read_6, NAND(status_select, cpe_missed))
+
+missed_next takes cpe_missed when keep_n is 0, because keep_n = 0 means cpe_missed = 1 and
+no clearing write. That saves the OR gate that the spare groups do not hold. The capture
+term is taken behind the enable NAND, not from the gate enable itself, because the enable
+carries the core reset: the reset port's timing exception (set_max_delay of one core
+period through the synchronizer's clear arc) would then reach the new flops' D pins, and
+the first placed trial missed it by 0.72 ns at the slow corner.
+
+Spares, clock, reset and chain
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO stage (``eco/patch.tcl``) takes each cell from the nearest group that still has a
+free one of its kind, measured from the register file's status flops, from the two new
+flops, or from the read data flops. A spare output pin was left open through routing, and
+release 2.0's router ran Metal2 over some of them. A spare is passed over if each Metal2
+track across an output pin that the patch uses is covered by another net's metal, since
+the router can then reach the pin only on Metal1 across the rails. Both flops of the
+group beside the status bits (``spare_band_0``) are covered this way by one Metal2 wire,
+so the flops come from ``spare_west_0``, 190 um away.
+
+Each flop's clock is the nearest leaf below ``u_regs_gate`` with a free load under the
+kit's fanout limit of 8, its RESET_B the nearest net of the synchronized core reset's
+buffer tree with a free load, and its SCE the nearest net of the scan_en tree with a free
+load. The two flops go into the core_clk chain link nearest to them, between a flop whose
+Q drives the next flop's SCD directly and that flop, cpe_fresh first. The chain grows by
+two.
+
+Routing and masks
+~~~~~~~~~~~~~~~~~
+
+No cell is added, removed, moved or resized, and fill stays. Only Metal1, Via1, Metal2,
+Via2 and Metal3 may change.
+
+- A net that loses a pin (the tie nets, the read bits' old D nets, the chain link's net)
+  keeps every path but those that served only that pin. The cut paths were all on Metal1
+  to Metal3.
+- A net that gains a pin keeps every path that it has, and a branch from one of its own
+  Metal1 to Metal3 shapes to the new pin is added.
+- New nets are routed whole on Metal1 to Metal3.
+
+The branches are routed in a scratch copy of the design read from DEF (``eco/route.tcl``):
+every other net within 40 um is turned into special wiring so the router keeps off it and
+leaves it alone, cells away from the window are left out, and a touched net routes to a
+pin of its own whose shapes are its existing metal on Metal1 to Metal3. The router's wires
+for these nets are then written into the database after the existing paths
+(``eco/splice.tcl``). Each pin of a patched net must meet a node of its wire, or the
+stage fails.
+
+Timing of the new paths
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Every new path starts and ends at registers of the register file's gated tree or of the
+handshake's take gate, inside core_clk. The read paths (core_addr through the STATUS decode
+to core_rdata) and the capture paths (the sequencer's pass copy through the capture term to
+the new flops) were release 2.0's paths into the clock gate enable and the read register,
+with more than 3 ns of slack at the slow corner. The chain link and the new flops' inputs
+are the shortest paths and are judged for hold at the fast corner. A hold miss would be
+mended with spare buffers or inverter pairs, since no cell can be added.

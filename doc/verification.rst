@@ -300,9 +300,51 @@ so the reasons below were checked by reading the RTL, except where the item says
   come from the one issue in ST_L31 and travel together through the flight registers, and
   every step that reads L31 waits for its ready bit.
 - ``solving <= 1'b0`` with the constant inverted (109), where solving clears on solve_done,
-  is new in this draw. solving then stays high after a solve, and since revision B it also
-  enables the coefficient gate with solve_done. It has not been analysed and stays here as
-  an open survivor, not as an equivalent one.
+  is new in this draw. solving then stays high from the first solve on. Its only reader is
+  the coefficient gate, which opens on solving and solve_done together. The solver raises
+  done for one cycle per start, at least a cycle after the solve_start that sets solving, so
+  the real solving is high whenever done is and both versions open the gate on solve_done
+  alone. The mutant is equivalent, which the proof below shows.
+
+``make formal`` runs a third proof, ``sequencer``, for mutant 109. ``tb/formal/run_formal.sh``
+makes a renamed copy of ``rtl/pnce_sequencer.sv`` with the mutant by sed and stops unless
+exactly one line differs. ``tb/formal/sequencer_equiv.sv`` places the sequencer and the copy
+on one clock, reset and set of free inputs, after a start in reset. solve_done comes from
+the real ``pnce_solver``, which the unchanged sequencer starts and clocks through the solver
+gate, with ``clock_gate_model.sv`` for the kit's gate and its other inputs free. Both copies
+take the coefficients from the same free inputs rather than from the solver, so their
+coefficient copies stay equal only if both gates load in the same cycles.
+
+The proof asserts in every step that the outputs, the coefficient copies and the gate
+enables of the two are equal. It closes by induction only with further assertions, proved
+with it: the two are equal in every register except solving, the changed solving is high
+whenever the real one is, and the real solving is high whenever the solver is busy or done,
+which also ties the solver's state to the pass, solved and the P4 hold. abc pdr on the first
+assertions alone had not closed after 10 minutes, because it has to find the equalities
+between the copies itself, so this proof uses k-induction on smtbmc with z3 (depth 8,
+multiclock on). The assertions inside the sequencer and the solver are removed from it,
+and the benches keep checking them. On this change the proof passes in 2 s, base case and
+induction step.
+
+``make formal-faults`` repeats the proof on two copies whose one-line change is not
+equivalent, and it fails on both:
+
+================================================= ==========================================
+change in the copy                                fails at
+================================================= ==========================================
+solving cleared instead of set on solve_start     sequencer_equiv.sv lines 325 (gate enable)
+                                                  and 356 (solving)
+gate enable ``solving`` without ``solve_done``    sequencer_equiv.sv line 325 (gate enable)
+================================================= ==========================================
+
+Both fail in the induction step. The base case reaches four core_clk cycles past the reset,
+while the first solve starts about 1,560 cycles after it, at the end of the initialization
+pass and P1, so no run from reset reaches either change within the depth. Each
+counterexample starts in a state that the assertions allow but in which some registers that
+the change does not read hold values no run from reset gives (core_ready low in S1, in the
+second). Both then enter S1 with solve_start high. In the first a training solve raises
+done a cycle later and only the unchanged copy loads. In the second the changed gate opens
+in the solver's first busy cycle.
 
 ECO 1 bench
 -----------
@@ -354,8 +396,15 @@ Weak points of these checks:
 - A register reset inside a CPE_RE transfer (design review E1) is tested only in the
   register file's unit bench, which drives the capture input directly, not in the
   top-level bench.
-  Of its checks, the one that the core carries the read out at most once has not been
-  seen to fail, since no wrong copy that repeats the read was tried.
+  Its check that the core carries the read out at most once counts the core_clk cycles in
+  which core_req is high with a read of CPE_RE, the register file's own read term, so a
+  request repeated by the handshake is counted. ``tb/unit/run_periphery.sh --faults`` runs
+  the bench on a copy of ``pnce_handshake.sv`` that raises core_req once more when the
+  synchronized request level has fallen by the time the core's acknowledge comes back.
+  The bench fails in 12 of its 104 trials, three at each core_clk phase, with ``CPE_RE read
+  cut at phase 0, 36 ns carried out 2 times``. The register reset sweep of ENTRY writes
+  fails on the same copy (entry written more than once). On the working tree the bench
+  passes, with 77 of the 104 cut reads carried out.
 
 Open points
 -----------

@@ -144,6 +144,13 @@ backend-check-faults: $(OUT)/8_final.odb
 	  echo "clock check passed a 10 ps clock slew limit"; exit 1; fi
 	@grep -q 'FAIL check_clock: core_clk slew .* over 0.01' $(FAULT_DIR)/tight_clock_slew.log
 	@echo "fault tight_clock_slew caught: $$(grep -m1 'FAIL check_clock' $(FAULT_DIR)/tight_clock_slew.log)"
+	@printf 'source constraints/pnce_func.sdc\nset_case_analysis 0 [get_ports reg_clk]\n' > $(FAULT_DIR)/stopped_clock.sdc
+	@if CHECK_CORNER=slow CHECK_DB=$(OUT)/8_final.odb CHECK_SPEF=$(OUT)/8_final_slow.spef \
+	    CHECK_SDC=$(FAULT_DIR)/stopped_clock.sdc \
+	    $(BACKEND_OPENROAD) scripts/check_clock.tcl > $(FAULT_DIR)/stopped_clock.log 2>&1; then \
+	  echo "clock check passed a clock tree without slew figures"; exit 1; fi
+	@grep -q 'FAIL check_clock: reg_clk slew not read at' $(FAULT_DIR)/stopped_clock.log
+	@echo "fault stopped_clock caught: $$(grep -m1 'FAIL check_clock' $(FAULT_DIR)/stopped_clock.log)"
 	@if FANOUT_DB=$(FAULT_DIR)/merged_copies.odb \
 	    $(BACKEND_OPENROAD) scripts/check_fanout.tcl > $(FAULT_DIR)/merged_copies.log 2>&1; then \
 	  echo "fanout check passed merged broadcast copies"; exit 1; fi

@@ -137,12 +137,32 @@ proc port_registers {clock} {
   return $mine
 }
 
+# Report line with the largest slew of a list of {slew pin} pairs.
+proc slew_line {clock label slews} {
+  if {![llength $slews]} {
+    return [format "%-8s %-24s %8s" $clock $label none]
+  }
+  set worst [lindex $slews 0]
+  foreach item $slews {
+    if {[lindex $item 0] > [lindex $worst 0]} {
+      set worst $item
+    }
+  }
+  return [format "%-8s %-24s %8.3f ns  %s" $clock $label {*}$worst]
+}
+
 # Arrival of the rising edge, midway between early and late, as used for the
-# skew and the boundary window. Insertion is the late arrival.
+# skew and the boundary window. Insertion is the late arrival. A pin that no
+# clock reaches reads an infinite arrival and returns an empty list.
 proc arrival {name} {
   set pin [get_pins $name]
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
+  foreach value [list $late $early] {
+    if {![string is double -strict $value] || abs($value) > 1e6} {
+      return {}
+    }
+  }
   return [list $late [expr {($late + $early) / 2}]]
 }
 
@@ -150,19 +170,90 @@ set failures {}
 set report {}
 lappend report [format "%-10s %-8s %-6s %s" corner $corner sdc $sdc]
 
-# LATENCY AND SKEW
+# CLOCK TREES
 foreach clock {core_clk reg_clk} {
   lassign [walk_clock [[$block findBTerm $clock] getNet]] tree leaves
   if {![llength $leaves]} {
     lappend failures "$clock reaches no clock pin"
     continue
   }
+  lappend report [format "%-8s %-24s %8d" $clock "clock pins" [llength $leaves]]
+
+  # Clock-path slew
+  # Every tree pin is read, and the clock pins of registers and SRAMs are reported
+  # apart from the pins of buffers, gates and muxes. A pin without a slew, or one
+  # that the clock does not reach in this mode, leaves the figures incomplete.
+  set leaf_pins [dict create]
+  foreach name $leaves {
+    dict set leaf_pins $name 1
+  }
+  set clock_pin_slews {}
+  set internal_slews {}
+  set unread {}
+  foreach name $tree {
+    set pin [get_pins -quiet $name]
+    set slew ""
+    if {$pin ne "" && $clock in [lmap item [get_property $pin clocks] {get_name $item}]} {
+      set slew [get_property $pin slew_max]
+    }
+    if {![string is double -strict $slew] || $slew <= 0.0} {
+      lappend unread $name
+    } elseif {[dict exists $leaf_pins $name]} {
+      lappend clock_pin_slews [list $slew $name]
+    } else {
+      lappend internal_slews [list $slew $name]
+    }
+  }
+  set slews [concat $clock_pin_slews $internal_slews]
+  lappend report [format "%-8s %-24s %8d" $clock "tree pins" [llength $tree]]
+  lappend report [slew_line $clock "worst slew" $slews]
+  lappend report [slew_line $clock "worst clock-pin slew" $clock_pin_slews]
+  lappend report [slew_line $clock "worst buffer/gate slew" $internal_slews]
+  if {[llength $unread]} {
+    lappend failures "$clock slew not read at [llength $unread] of [llength $tree] tree pins, first [lindex $unread 0]"
+  }
+  if {![llength $clock_pin_slews]} {
+    lappend failures "$clock has no register or SRAM clock pin with a slew"
+  }
+  if {![llength $internal_slews]} {
+    lappend failures "$clock has no buffer or gate pin with a slew"
+  }
+
+  foreach entry $clock_slew_limits {
+    lassign $entry limit objects
+    set applies [expr {![llength $objects]}]
+    foreach object $objects {
+      if {![string match *_p_Clock $object] || [get_name $object] eq $clock} {
+        set applies 1
+      }
+    }
+    if {!$applies} continue
+    set over 0
+    foreach item $slews {
+      lassign $item slew name
+      if {$slew > $limit} {
+        incr over
+        if {$over <= 20} {
+          lappend failures "$clock slew [format %.3f $slew] ns at $name over $limit"
+        }
+      }
+    }
+    lappend report [format "%-8s %-24s %8.3f ns  (%d tree pins over)" $clock "clock slew limit" $limit $over]
+  }
+
+  # Insertion and skew
   set late_max 0.0
   set late_pin ""
   set mid_min 1e9
   set mid_max -1e9
+  set unclocked {}
   foreach name $leaves {
-    lassign [arrival $name] late mid
+    set times [arrival $name]
+    if {![llength $times]} {
+      lappend unclocked $name
+      continue
+    }
+    lassign $times late mid
     if {$late > $late_max} {
       set late_max $late
       set late_pin $name
@@ -170,8 +261,11 @@ foreach clock {core_clk reg_clk} {
     set mid_min [expr {min($mid_min, $mid)}]
     set mid_max [expr {max($mid_max, $mid)}]
   }
+  if {[llength $unclocked]} {
+    lappend failures "$clock arrival not read at [llength $unclocked] of [llength $leaves] clock pins, first [lindex $unclocked 0]"
+    continue
+  }
   set skew [expr {$mid_max - $mid_min}]
-  lappend report [format "%-8s %-24s %8d" $clock "clock pins" [llength $leaves]]
   lappend report [format "%-8s %-24s %8.3f ns  %s" $clock "insertion (late)" $late_max $late_pin]
   lappend report [format "%-8s %-24s %8.3f ns" $clock "skew" $skew]
   if {$clock eq "core_clk"} {
@@ -210,36 +304,9 @@ foreach clock {core_clk reg_clk} {
   } elseif {$clock eq "core_clk"} {
     lappend failures "core_clk has no boundary registers"
   }
-
-  # Clock-path slew
-  foreach entry $clock_slew_limits {
-    lassign $entry limit objects
-    set applies [expr {![llength $objects]}]
-    foreach object $objects {
-      if {![string match *_p_Clock $object] || [get_name $object] eq $clock} {
-        set applies 1
-      }
-    }
-    if {!$applies} continue
-    set worst {0.0 ""}
-    set over 0
-    foreach name $tree {
-      set slew [get_property [get_pins $name] slew_max]
-      if {$slew > [lindex $worst 0]} {
-        set worst [list $slew $name]
-      }
-      if {$slew > $limit} {
-        incr over
-        if {$over <= 20} {
-          lappend failures "$clock slew [format %.3f $slew] ns at $name over $limit"
-        }
-      }
-    }
-    lappend report [format "%-8s %-24s %8.3f ns  %s (limit %s, %d tree pins, %d over)" $clock "worst clock slew" {*}$worst $limit [llength $tree] $over]
-  }
 }
 if {![llength $clock_slew_limits]} {
-  lappend report "no set_max_transition -clock_path in $sdc, clock slew not judged"
+  lappend report "no set_max_transition -clock_path in $sdc, so the slew figures are not judged against a limit"
 }
 
 puts [join $report "\n"]

@@ -437,6 +437,19 @@ foreach inst [$block getInsts] {
   set spare_area [expr {$spare_area + $area}]
   incr spare_total
 }
+# Spares that an ECO took into use are named in a committed list, one per
+# line. Those must be in use, and every other spare must still be tied.
+set used_spares {}
+if {[info exists ::env(SPARES_USED)] && $::env(SPARES_USED) ne ""} {
+  set list_file [open $::env(SPARES_USED)]
+  foreach line [split [read $list_file] "\n"] {
+    set line [string trim $line]
+    if {$line ne ""} {
+      dict set used_spares $line 1
+    }
+  }
+  close $list_file
+}
 set damaged 0
 proc spare_fail {message} {
   if {[incr ::damaged] <= 5} {
@@ -463,6 +476,43 @@ dict for {group insts} $groups {
       spare_fail "$name was not placed at the floorplan"
     } elseif {[dict get $spare_places $name] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
       spare_fail "$name moved from [dict get $spare_places $name] to [list {*}[$inst getLocation] [$inst getOrient]]"
+    }
+    if {[dict exists $used_spares $name]} {
+      dict set used_spares $name found
+      foreach iterm [$inst getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$iterm getNet]
+        set pin [$mterm getName]
+        if {[$mterm getIoType] eq "OUTPUT"} {
+          if {$pin ne "Q_N" && ($net eq "NULL" || ![llength [net_loads $net]])} {
+            spare_fail "$name is listed as used but its output $pin drives nothing"
+          }
+          continue
+        }
+        if {$net eq "NULL"} {
+          spare_fail "$name is listed as used but its input $pin is open"
+          continue
+        }
+        foreach other [$net getITerms] {
+          if {[$other isOutputSignal] && [string match spare_${group}_tie* [[$other getInst] getName]]} {
+            spare_fail "$name is listed as used but its input $pin is still tied"
+          }
+        }
+      }
+      if {$kind eq "flop"} {
+        if {[flop_clock_port $inst] ne "core_clk"} {
+          spare_fail "$name is listed as used but its clock comes from '[flop_clock_port $inst]'"
+        }
+        set enable [[$inst findITerm SCE] getNet]
+        if {$enable eq "NULL" || [lsearch -exact [net_loads [[$block findBTerm scan_en] getNet]] [$inst findITerm SCE]] < 0} {
+          spare_fail "$name is listed as used but SCE is not on scan_en"
+        }
+      }
+      set box [$inst getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      continue
     }
     foreach iterm [$inst getITerms] {
       set mterm [$iterm getMTerm]
@@ -520,6 +570,11 @@ foreach region $spare_regions {
     fail "no spare group in the $region region"
   }
 }
+dict for {name state} $used_spares {
+  if {$state ne "found"} {
+    spare_fail "$name is listed as used but is no spare of the layout"
+  }
+}
 if {$damaged} {
   fail "$damaged faults in spare cells"
 }
@@ -559,14 +614,19 @@ if {!$damaged && [dict size $region_groups] == [llength $spare_regions] && $fart
   foreach region $spare_regions {
     lappend counts "[llength [dict get $region_groups $region]] $region"
   }
-  pass [format "spares: %d groups (%s), %d cells, %.1f um2 (%.2f%% of cell area), fixed and tied, every cell within %.1f um" \
-    [dict size $groups] [join $counts {, }] $spare_total $spare_area [expr {100 * $spare_area / $cell_area}] $farthest]
+  pass [format "spares: %d groups (%s), %d cells, %.1f um2 (%.2f%% of cell area), fixed, %d in use as listed and the rest tied, every cell within %.1f um" \
+    [dict size $groups] [join $counts {, }] $spare_total $spare_area [expr {100 * $spare_area / $cell_area}] [dict size $used_spares] $farthest]
 }
 
 # Sites beside the register file stay free: the hard blockage in the south
-# channel holds no cell.
+# channel holds no cell. The blockage goes before fill, so a final database is
+# not judged here.
 set reserves 0
-foreach blockage [$block getBlockages] {
+if {[info exists ::env(RESERVED_SITES)] && !$::env(RESERVED_SITES)} {
+  puts "note reserved sites not judged: PLACED_DB is a final database, whose fill takes them"
+  set reserves -1
+}
+foreach blockage [expr {$reserves < 0 ? {} : [$block getBlockages]}] {
   if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   if {[$box yMax] > $south_bottom} continue
@@ -587,7 +647,7 @@ foreach blockage [$block getBlockages] {
     pass [format "reserved sites %.1f x %.1f um (%d rows) at %.1f %.1f hold no cell" [um [$box getDX]] [um [$box getDY]] $rows [um [$box xMin]] [um [$box yMin]]]
   }
 }
-if {!$reserves} {
+if {$reserves == 0} {
   fail "no reserved sites in the south channel"
 }
 

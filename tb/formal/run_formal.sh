@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# Usage: tb/formal/run_formal.sh [--faults] [regs bist]
+# Usage: tb/formal/run_formal.sh [--faults] [regs bist sequencer]
 set -euo pipefail
 cd "$(dirname "$0")"
 build=$(cd ../.. && pwd)/build/formal
@@ -10,7 +10,7 @@ if [ "${1:-}" = "--faults" ]; then
   faults=1
   shift
 fi
-proofs=${*:-regs bist}
+proofs=${*:-regs bist sequencer}
 
 # RELEASE 1.2 UNITS
 # Revision B's first commit holds release 1.2's RTL with ECO 1 folded in.
@@ -45,6 +45,23 @@ for name in handshake regs; do
   grep -q "^module release_pnce_$name" "$build/release/release_pnce_$name.sv" || { echo "FAIL: release_pnce_$name not made"; exit 1; }
 done
 grep -q "bist_access <= bist_waiting" "$build/release/release_bist_port.sv" || { echo "FAIL: release BIST stage not found"; exit 1; }
+
+# CHANGED SEQUENCER
+# A renamed copy of rtl/pnce_sequencer.sv with one line changed by a sed expression.
+changed_sequencer() {
+  local folder=$1
+  local expression=$2
+  mkdir -p "$folder"
+  sed 's/^module pnce_sequencer/module changed_pnce_sequencer/' ../../rtl/pnce_sequencer.sv > "$folder/renamed.sv"
+  sed "$expression" "$folder/renamed.sv" > "$folder/changed_pnce_sequencer.sv"
+  if [ "$(diff "$folder/renamed.sv" "$folder/changed_pnce_sequencer.sv" | grep -c '^>')" != 1 ]; then
+    echo "FAIL: '$expression' does not change exactly one line of rtl/pnce_sequencer.sv"
+    exit 1
+  fi
+}
+
+# Mutant 109 of sign-off's draw inverts the constant with which solving clears on solve_done.
+changed_sequencer "$build/mutant" "/end else if (solve_done) begin/{n;s/solving <= 1'b0;/solving <= 1'b1;/}"
 
 # PROOFS
 # sby prints DONE (PASS) only for a full proof. A counterexample, a time-out or an
@@ -104,10 +121,35 @@ fault() {
   fi
 }
 
+# The sequencer proof must fail on copies whose change is not equivalent.
+sequencer_fault() {
+  local name=$1
+  local expression=$2
+  local folder=$build/fault_sequencer_$name
+  rm -rf "$folder"
+  changed_sequencer "$folder" "$expression"
+  sed "s|^\.\./\.\./build/formal/mutant/changed_pnce_sequencer\.sv\$|$folder/changed_pnce_sequencer.sv|" sequencer.sby > "$folder/sequencer.sby"
+  if prove sequencer "$folder/sequencer.sby" "$folder/run"; then
+    echo "FAIL fault sequencer $name: the proof passed"
+    failed=1
+  elif grep -q "failed assertion" "$folder/run.log"; then
+    echo "caught sequencer $name:"
+    grep "failed assertion" "$folder/run.log" | sed 's/.*summary: *//' | sort -u | head -3
+  else
+    grep "summary:\|ERROR" "$folder/run.log" | tail -5 || true
+    echo "FAIL fault sequencer $name: no counterexample, see $folder/run.log"
+    failed=1
+  fi
+}
+
 for name in $proofs; do
   case $name in
     regs) fault regs pnce_regs.sv ".enable ((s2_done \&\& " ".enable ((symbol_done \&\& " ;;
     bist) fault bist pnce_bist_port.sv ".enable (waiting_en)" ".enable (sampled_en)" ;;
+    sequencer)
+      sequencer_fault never_set "/if (solve_start) begin/{n;s/solving <= 1'b1;/solving <= 1'b0;/}"
+      sequencer_fault gate_on_solving "s/assign coefficient_load = solving \&\& solve_done;/assign coefficient_load = solving;/"
+      ;;
   esac
 done
 exit $failed
