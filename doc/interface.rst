@@ -229,23 +229,30 @@ capture between the CPE_RE and CPE_IM reads       the pair comes from the earlie
 CPE_IM read with no CPE_RE read since reset       0x0000
 core reset between the CPE_RE and CPE_IM reads    CPE_IM returns 0x0000 and CPE_RE 0x4000,
                                                   core_restarted is set
-core reset during a CPE_RE read                   ended with reg_ack (rdata 0x0000),
-                                                  request_cut set
+core reset during a CPE_RE read                   if the core carried the read out before
+                                                  the reset, it completes with its data. If
+                                                  the request had reached the core and was
+                                                  not carried out, it ends with reg_ack
+                                                  (rdata 0x0000) and request_cut set. If
+                                                  the request rose after core_ready fell,
+                                                  it waits for the initialization pass and
+                                                  returns 0x4000
 register reset during a CPE_RE read               the core may still carry the read out and
                                                   reload CPE_IM, so the host starts the pair
                                                   again with a CPE_RE read
-capture and CPE_RE read in one core cycle, for    cpe_fresh stays 1 (the read returns the
-the status bits                                   earlier capture), cpe_missed unchanged
+capture and CPE_RE read in one core cycle, for    cpe_fresh is 1 after it (the read returns
+the status bits                                   the earlier capture), cpe_missed unchanged
 capture while cpe_fresh is 1, no CPE_RE read in   cpe_missed set, cpe_fresh stays 1
 that cycle
 capture while cpe_fresh is 0                      cpe_fresh set, cpe_missed unchanged
-CPE_RE read with no capture since the last one    returns the same capture again, cpe_fresh
-                                                  stays 0, cpe_missed unchanged
+CPE_RE read with cpe_fresh 0                      returns the same capture as the last read,
+                                                  cpe_fresh stays 0, cpe_missed unchanged
 capture and a W1C of cpe_missed in one cycle      cpe_missed stays set if the capture sets it,
                                                   else it is cleared
 W1C of STATUS with bit 5 set                      cpe_fresh unchanged
-core reset during a CPE_RE read, for the status   both bits 0 after the reset, with
-bits                                              core_restarted and request_cut set
+core reset during a CPE_RE read, for the status   both bits 0 after the reset and
+bits                                              core_restarted set, whichever of the three
+                                                  outcomes above the read has
 register reset during a CPE_RE read, for the      if the core carried the cut read out,
 status bits                                       cpe_fresh is 0 and the capture that it
                                                   took counts as read: a later capture sets

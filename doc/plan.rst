@@ -667,11 +667,15 @@ Spares, clock, reset and chain
 The ECO stage (``eco/patch.tcl``) takes each cell from the nearest group that still has a
 free one of its kind, measured from the register file's status flops, from the two new
 flops, or from the read data flops. A spare output pin was left open through routing, and
-release 2.0's router ran Metal2 over some of them. A spare is passed over if each Metal2
-track across an output pin that the patch uses is covered by another net's metal, since
-the router can then reach the pin only on Metal1 across the rails. Both flops of the
-group beside the status bits (``spare_band_0``) are covered this way by one Metal2 wire,
-so the flops come from ``spare_west_0``, 190 um away.
+release 2.0's router ran Metal2 over some of them. A spare is passed over if no Metal2
+track across an output pin that the patch uses keeps 0.3 um free of other nets' metal,
+since the router can then reach the pin only on Metal1, across the rails. Both flops of
+the group beside the status bits (``spare_band_0``) are covered this way by one Metal2
+wire, so the flops come from ``spare_west_0``, 190 um away, and the logic follows them.
+Two more spares of ``spare_band_0`` passed that test but could not be reached in trial
+routes, one output only across the VDD rail on Metal1 and one input only within Metal2
+spacing of the tie net that stays. ``eco/spares_avoided.txt`` lists them with that reason,
+and the stage skips them.
 
 Each flop's clock is the nearest leaf below ``u_regs_gate`` with a free load under the
 kit's fanout limit of 8, its RESET_B the nearest net of the synchronized core reset's
@@ -688,7 +692,8 @@ Via2 and Metal3 may change.
 
 - A net that loses a pin (the tie nets, the read bits' old D nets, the chain link's net)
   keeps every path but those that served only that pin. The cut paths were all on Metal1
-  to Metal3.
+  to Metal3. The read bits' old D nets had no other load, so their whole wire goes and they
+  are routed again from their drivers to the new multiplexer and inverter.
 - A net that gains a pin keeps every path that it has, and a branch from one of its own
   Metal1 to Metal3 shapes to the new pin is added.
 - New nets are routed whole on Metal1 to Metal3.
@@ -704,10 +709,12 @@ stage fails.
 Timing of the new paths
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-Every new path starts and ends at registers of the register file's gated tree or of the
-handshake's take gate, inside core_clk. The read paths (core_addr through the STATUS decode
-to core_rdata) and the capture paths (the sequencer's pass copy through the capture term to
-the new flops) were release 2.0's paths into the clock gate enable and the read register,
-with more than 3 ns of slack at the slow corner. The chain link and the new flops' inputs
-are the shortest paths and are judged for hold at the fast corner. A hold miss would be
-mended with spare buffers or inverter pairs, since no cell can be added.
+Every new path lies inside core_clk and ends at the new flops, at the read register
+(``u_regs.core_rdata``) or at the next flop of the chain. The read paths start at the
+handshake's request registers, and the capture paths at the solver's done flag and the
+sequencer's pass copy and initialization state, which reached the capture gate's enable in
+release 2.0. Those paths had more than 3 ns of slack at the slow corner there, so the few
+hundred um of new Metal2 and Metal3 wire are expected to cost well under that. The chain
+link (``u_regs.u_handshake.hold_rdata[10]`` to the new flops to ``hold_rdata[11]``) and the
+new flops' inputs are the shortest paths and are judged for hold at the fast corner. A hold
+miss would be mended with spare buffers or inverter pairs, since no cell can be added.

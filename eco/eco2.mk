@@ -7,7 +7,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_OPENROAD := openroad -no_init -threads 4 -exit
 ECO_STAGE := BUILD_DIR=$(ECO) $(STAGE)
 
-.PHONY: eco2-source eco2-synth eco2-lock-design-bench eco2 update-eco2-views eco2-check-clock eco2-check-fanout eco2-scan-shift eco2-pin-order eco2-floorplan eco2-xcheck eco2-latency eco2-checks eco2-signoff
+.PHONY: eco2-floorplan-fault eco2-source eco2-synth eco2-lock-design-bench eco2 update-eco2-views eco2-check-clock eco2-check-fanout eco2-scan-shift eco2-pin-order eco2-floorplan eco2-xcheck eco2-latency eco2-checks eco2-signoff
 
 # PATCHED COPY
 # The committed tree without build/, eco/, runs/ and views/, with the patches
@@ -131,13 +131,24 @@ eco2-floorplan: $(OUT)/2_floorplan.odb $(ECO)/8_final.odb
 	FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(ECO)/8_final.odb SPARES_USED=eco/spares_used.txt RESERVED_SITES=0 \
 	  $(OPENROAD) scripts/check_floorplan.tcl | grep -E '^(ok|FAIL|FLOORPLAN)'; exit $${PIPESTATUS[0]}
 
+# A used spare left off the list must fail the check.
+eco2-floorplan-fault: $(OUT)/2_floorplan.odb $(ECO)/8_final.odb
+	@mkdir -p $(ECO)/flowtest
+	tail -n +2 eco/spares_used.txt > $(ECO)/flowtest/spares_used_short.txt
+	@if FLOORPLAN_DB=$(OUT)/2_floorplan.odb PLACED_DB=$(ECO)/8_final.odb SPARES_USED=$(ECO)/flowtest/spares_used_short.txt \
+	    RESERVED_SITES=0 $(OPENROAD) scripts/check_floorplan.tcl > $(ECO)/flowtest/spares_used_short.log 2>&1; then \
+	  echo "floorplan check passed with $$(head -n 1 eco/spares_used.txt) left off the list"; exit 1; fi
+	@grep -q "$$(head -n 1 eco/spares_used.txt) input .* is not tied" $(ECO)/flowtest/spares_used_short.log || \
+	  { echo "floorplan check failed without naming $$(head -n 1 eco/spares_used.txt)"; exit 1; }
+	@echo "fault unlisted_spare caught: $$(grep -m1 'is not tied' $(ECO)/flowtest/spares_used_short.log)"
+
 # The X check and the write-back latency run in the patched copy, on its RTL.
 eco2-xcheck: $(ECO)/design.json
 	$(MAKE) -C $(ECO_SRC) xcheck
 eco2-latency: $(ECO)/design.json
 	$(MAKE) -C $(ECO_SRC) latency
 
-ECO_CHECKS := eco2-floorplan eco2-pin-order eco2-xcheck eco2-latency eco2-check-clock eco2-check-fanout eco2-scan-shift
+ECO_CHECKS := eco2-floorplan eco2-floorplan-fault eco2-pin-order eco2-xcheck eco2-latency eco2-check-clock eco2-check-fanout eco2-scan-shift
 eco2-checks: $(ECO_CHECKS)
 
 # SIGN-OFF

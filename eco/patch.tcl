@@ -121,7 +121,10 @@ proc nearest_with_room {nets point extra} {
   set best ""
   set best_distance 0
   foreach net $nets {
-    if {[input_count $net] + $extra > $::fanout_limit} continue
+    # A port's net reaches the die edge, far from any branch.
+    if {[llength [$net getBTerms]]} continue
+    set planned [expr {[dict exists $::planned_loads $net] ? [dict get $::planned_loads $net] : 0}]
+    if {[input_count $net] + $planned + $extra > $::fanout_limit} continue
     set gap [distance [load_centre $net] $point]
     if {$best eq "" || $gap < $best_distance} {
       set best $net
@@ -131,9 +134,11 @@ proc nearest_with_room {nets point extra} {
   if {$best eq ""} {
     error "no net of the tree has room for $extra more loads"
   }
+  dict incr ::planned_loads $best $extra
   return $best
 }
 set fanout_limit 8
+set planned_loads {}
 
 # TAP NETS BY FUNCTION
 # find_taps.py evaluates the release netlist over the handshake's request,
@@ -296,6 +301,16 @@ proc pin_reachable {iterm foreign} {
   return 0
 }
 
+# Spares that a trial route could not reach stay out, each with its reason.
+set avoided {}
+set avoid_file [open eco/spares_avoided.txt]
+foreach line [split [read $avoid_file] "\n"] {
+  if {[regexp {^(spare_\S+)\s} $line -> name]} {
+    dict set avoided $name 1
+  }
+}
+close $avoid_file
+
 set output_pins {fresh_flop Q missed_flop {Q Q_N} flop {Q Q_N} nand Y nor Y inv Y mux X}
 set metal2_of {}
 foreach {role kind place} $roles {
@@ -311,6 +326,7 @@ foreach {role kind place} $roles {
   set best ""
   foreach candidate [lsort -integer -index 0 $candidates] {
     lassign $candidate gap inst
+    if {[dict exists $avoided [$inst getName]]} continue
     set group [regsub {_[a-z]+_[0-9]+$} [$inst getName] ""]
     if {![dict exists $metal2_of $group]} {
       dict set metal2_of $group [metal2_near $inst]

@@ -186,6 +186,23 @@ detailed_route -droute_end_iter 64 -or_seed 7 -verbose 1 \
   -output_drc $report_dir/eco_branch_drc.rpt
 set violations [detailed_route_num_drvs]
 
+# Every branch shape must lie in the window, where the other nets were held.
+foreach name $branch_names {
+  set wire [[$block findNet $name] getWire]
+  if {$wire eq "NULL"} continue
+  foreach shape [wire_shapes $wire] {
+    if {[lindex $shape 0] eq "via"} {
+      lassign $shape - via x y
+      set box [list $x $y $x $y]
+    } else {
+      set box [lrange $shape 2 5]
+    }
+    if {![in_window {*}$box]} {
+      error "$name: branch shape at [lmap v $box {expr {$v / double($dbu)}}] lies outside the window"
+    }
+  }
+}
+
 # WIRES
 set out [open $build_dir/eco_branch_wires.tcl w]
 foreach name $branch_names {
@@ -208,3 +225,6 @@ foreach name $branch_names {
 puts $out [list set branch_violations $violations]
 close $out
 puts "branch router violations $violations"
+if {$violations} {
+  error "the branch router left $violations violations, see $report_dir/eco_branch_drc.rpt"
+}
