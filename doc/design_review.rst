@@ -490,3 +490,68 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
        transition is checked at the slow corner on the routed design
      - The place-stage report of SRAM pin slew and load at slow, and the routed
        ``electrical`` check.
+
+ECO 2 review
+------------
+
+The ECO 2 plan (specification, ECO 2: capture status bits), the interface rows for the two
+new STATUS bits and the RTL patch went to one reviewer who had no part in them, with the
+requirements. The reviewer also ran the tap finder, the patch and the branch route on
+release 2.0's database in a scratch folder. The plan, the interface and the stage were
+corrected for each row before the release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R2-1
+     - The branch router cannot reach some spare pins cleanly, so the route stage ends with
+       a violation. With the plan's first spare rule, ``spare_band_0_nand_1`` (rdata_or_6) is
+       reached on Metal1 across the VDD rail (short at 117.92, 310.72). With the script's
+       next rule, input A of ``spare_band_0_nand_2`` is reached within Metal2 spacing of the
+       group's tie net, which stays (111.74, 311.71). The stage assumed that tie nets give
+       way, but they are held, and input pins were never judged.
+     - high
+     - The route stage now fails on any violation. Both spares are listed in
+       ``eco/spares_avoided.txt`` with the trial that showed it, and the plan states the
+       reach rule that the script applies
+     - The release run's branch route with no violation, and sign-off's drc on release 2.1
+   * - R2-2
+     - A touched net with a port is rerouted to its port. In a trial the scan enable source
+       was the scan_en port net itself, whose pin is on Metal4 at the south edge. The
+       scratch copy keeps the port, so the router added Metal3 jogs and a Via3 at
+       (268.80, 0.36), 179 um outside the window where no other net was held.
+     - high
+     - Nets with a port are left out as clock, reset and scan enable sources, and the route
+       stage fails on any branch shape outside the window
+     - The patch report of the release run (scan enable taken from a buffered net) and the
+       window check in ``eco/route.tcl``
+   * - R2-3
+     - The row "core reset during a CPE_RE read" says that request_cut is always set. A
+       reset after the core has carried the read out lets the read complete with its data,
+       and a request raised after core_ready fell waits through the initialization pass and
+       returns 0x4000, both with request_cut 0.
+     - medium
+     - The row gives the three outcomes, and the status-bit row says that both bits are 0
+       after the reset in all three
+     - The patched bench's resets test, which accepts exactly those three outcomes
+   * - R2-4
+     - Two new rows are unclear at their edges. A capture in the cycle of a CPE_RE read sets
+       cpe_fresh when it was 0, so it does not "stay" 1. A CPE_RE read "with no capture since
+       the last one" clears cpe_fresh when the last read met a capture in its own cycle.
+     - low
+     - "cpe_fresh is 1 after it", and the second row is stated for cpe_fresh 0
+     - The patched bench's same-cycle and repeated-read checks
+   * - R2-5
+     - The plan does not match the script and the measured paths: the spare groups named,
+       the start points of the new paths (the solver's done flag, the sequencer's pass copy
+       and initialization state, and the chain link's flop), and the old D nets of read
+       bits 5 and 6, which lose all their wire and are routed whole.
+     - low
+     - The plan's section rewritten from the stage and its report
+     - ``runs/e2_eco2.rst``

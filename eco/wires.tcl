@@ -280,6 +280,51 @@ proc trim_branch {paths lost_shapes kept_shapes} {
       }
     }
   }
+  # A via pad that stays keeps its area: a patch at a kept point stays, and a
+  # pad left with no segment on its layer keeps the first 0.6 um of the removed
+  # segment that met it. Both are pieces of the old metal, so no spacing changes.
+  set kept_nodes {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {![dict exists $remove $i]} {
+      lappend kept_nodes {*}[lindex $nodes $i]
+    }
+  }
+  foreach i [dict keys $remove] {
+    set path [lindex $paths $i]
+    set kinds [lmap item [lrange $path 1 end] {lindex $item 0}]
+    if {[lindex $kinds 0] eq "point" && [lsearch -exact $kinds via] < 0 && [llength [lsearch -all -exact $kinds point]] == 1 &&
+        [lsearch -exact $kept_nodes [lindex $nodes $i 0]] >= 0} {
+      dict unset remove $i
+    }
+  }
+  set stubs {}
+  foreach i [dict keys $remove] {
+    set path_segments [lindex $segments $i]
+    if {[llength $path_segments] != 1 || [llength [lindex $paths $i]] != 3} continue
+    lassign [lindex $path_segments 0] layer x1 y1 x2 y2
+    foreach {x y ox oy} [list $x1 $y1 $x2 $y2 $x2 $y2 $x1 $y1] {
+      set node [list $layer $x $y]
+      if {[lsearch -exact $kept_nodes $node] < 0} continue
+      set has_segment 0
+      for {set j 0} {$j < $count} {incr j} {
+        if {[dict exists $remove $j]} continue
+        foreach segment [lindex $segments $j] {
+          if {[node_on_segment $node $segment]} {
+            set has_segment 1
+          }
+        }
+      }
+      if {$has_segment} continue
+      # The far end led to the lost pin, so the stub stops well short of it.
+      set length [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$length < round(1.2 * $::dbu)} continue
+      set reach [expr {round(0.6 * $::dbu)}]
+      set end_x [expr {$x + ($ox > $x ? $reach : ($ox < $x ? -$reach : 0))}]
+      set end_y [expr {$y + ($oy > $y ? $reach : ($oy < $y ? -$reach : 0))}]
+      lappend stubs [list [lindex $paths $i 0] [list point $x $y] [list point $end_x $end_y]]
+    }
+  }
+
   set kept {}
   set removed {}
   for {set i 0} {$i < $count} {incr i} {
@@ -289,7 +334,7 @@ proc trim_branch {paths lost_shapes kept_shapes} {
       lappend kept [lindex $paths $i]
     }
   }
-  return [list $kept $removed]
+  return [list [concat $kept $stubs] $removed]
 }
 
 # RECTANGLE PATCHES
