@@ -10,7 +10,11 @@ the common phase error J0 of the last symbol whose second solve has completed. T
 reads CPE_RE first and then CPE_IM, and the pair comes from one symbol (Cascais-PNCE
 interface, Common phase error). Release 2.0 (revision B) has them in its RTL, with the
 same ports, pins and abstract as releases 1.1 and 1.2. It draws 60.9 mW instead of 81.0 mW
-and carries spare cells for metal-only ECOs. Chip integration takes release 2.0.
+and carries spare cells for metal-only ECOs. Release 2.1 (ECO 2) adds STATUS.cpe_fresh and
+STATUS.cpe_missed, which tell the host whether it has read the latest capture and whether
+a capture was lost (Cascais-PNCE interface, Common phase error). It is release 2.0 with
+Metal1, Via1, Metal2, Via2 and Metal3 changed, so wafers of release 2.0 held before Via3
+can take it. Chip integration takes release 2.1.
 
 Views
 -----
@@ -86,7 +90,8 @@ core_rst_n is low, and an access needs core_rst_n low on the cycles on either si
 Scan and BIST
 -------------
 
-The nine chains are stitched by location after placement. In release 2.0 (runs rb5 and rb7) the
+The nine chains are stitched by location after placement. Release 2.1 adds its two flops to
+chain 0 (649 flops). In release 2.0 (runs rb5 and rb7) the
 eight core_clk chains hold 647, 640, 641, 640, 640, 640, 640 and 634 flops, and the reg_clk
 chain holds 89, 5,211 flops in all. The 98 spare flops stay outside the chains. In release
 1.2 the core_clk chains held 633 to 635 flops, except chain 1 with 683, which took the 48
@@ -152,8 +157,9 @@ west   3      x 11.04, y 215.46, 597.24, 975.24              intake, beside the 
 
 The spares take 13,692 um2 in 882 cells, 1.46% of release 1.2's final cell area
 (939,322 um2). With revision B's clock gating, which took the hold multiplexers off the
-gated registers, the starting utilization in the fixed core is 53.72% with the spares and
-53.03% without them (run rb1, floorplan report).
+gated registers, the starting utilization in the fixed core is 53.65% with the spares and
+52.97% without them (floorplan report of run rb8, the clean build of release 2.0). Run rb1,
+at an earlier commit of revision B, had started at 53.72% and 53.03%.
 
 The spare flops are outside the scan chains, with CLK, D, SCD and SCE tied low, so they
 load neither the clock tree nor the chains and draw no clock power. The scan stitching,
@@ -169,6 +175,35 @@ register port pins, from (103.68, 26.46) to (163.68, 56.70). It is kept through
 placement, the clock tree and the repair at global routing, and removed just before the
 fill cells go in, so that only fill occupies those sites in the final layout. No spare
 lies in it. An ECO that needs new flops near the register file removes the fill there.
+
+ECO 2 (release 2.1)
+-------------------
+
+Release 2.1 takes 13 of the 637 spare logic cells (the tie cells aside) and changes only
+Metal1, Via1, Metal2, Via2 and Metal3. Every cell, fill included, stands where release 2.0
+has it, and Via3 to TopMetal2 are unchanged, as sign-off's frozen check shows (run re2).
+The spares in use are listed in ``eco/spares_used.txt``:
+
+====== ===================================================== ======= =========
+group  cells taken                                           taken   left
+====== ===================================================== ======= =========
+west_0 flop_0, flop_1 (cpe_missed, cpe_fresh), nand_0 to     8       5
+       nand_2, nor_1, nor_2, mux_0
+band_0 nand_0, inv_1, mux_0                                  3       10
+band_1 nand_2                                                1       12
+band_4 nand_2                                                1       12
+====== ===================================================== ======= =========
+
+The other 45 groups are untouched, so 624 spare logic cells are left: 411 in the band, 31
+in the west groups, 104 in the south channel and 78 in the east column. The two new flops
+take a leaf of the register file's gated clock, the synchronized core reset and scan_en,
+and sit in core_clk chain 0 between ``u_regs.u_handshake.hold_rdata[10]`` and
+``hold_rdata[11]``, so chain 0 holds 649 flops and the chains 5,213 in all.
+
+In run re2 release 2.1 draws 60.94 mW at the typical corner on the workload, as release
+2.0 does, and its timing, clock tree and static drop read the same as release 2.0's to
+within 2 ps and 0.01 mW (run record "e2: ECO 2 on release 2.0's database"). Its abstract
+equals release 2.0's. Its timing models are in ``views/eco2/``.
 
 Blockages
 ---------

@@ -588,8 +588,9 @@ The target is 54% within 0.5, so even with the spare share at 2% the figure fall
 0.1 to 0.4 points short, unless gating removes less than about 26,300 um2. The outline
 stays, a miss is listed with its figure, and no cell is added to reach a size. As built,
 gating removed less than the estimate (639,669 um2 without buffers at synthesis, 20,277 less
-than release 1.2), and the floorplan starts at 53.72% with the spares at 1.46% (run rb1),
-inside the band.
+than release 1.2), and the floorplan started at 53.72% with the spares at 1.46% in run rb1.
+The RTL frozen at 08c66a6 starts at 53.65% with the spares and 52.97% without them
+(floorplan report of run rb8, release 2.0), inside the band.
 
 Power grid
 ----------

@@ -7,7 +7,7 @@ ECO_PATCHES := eco/rtl.patch eco/model.patch eco/bench.patch
 ECO_OPENROAD := openroad -no_init -threads 4 -exit
 ECO_STAGE := BUILD_DIR=$(ECO) $(STAGE)
 
-.PHONY: eco2-floorplan-fault eco2-source eco2-synth eco2-lock-design-bench eco2 update-eco2-views eco2-check-clock eco2-check-fanout eco2-scan-shift eco2-pin-order eco2-floorplan eco2-xcheck eco2-latency eco2-checks eco2-signoff
+.PHONY: eco2-worst-paths eco2-floorplan-fault eco2-source eco2-synth eco2-lock-design-bench eco2 update-eco2-views eco2-check-clock eco2-check-fanout eco2-scan-shift eco2-pin-order eco2-floorplan eco2-xcheck eco2-latency eco2-checks eco2-signoff
 
 # PATCHED COPY
 # The committed tree without build/, eco/, runs/ and views/, with the patches
@@ -154,3 +154,17 @@ eco2-checks: $(ECO_CHECKS)
 # SIGN-OFF
 eco2-signoff: eco2
 	$(SIGNOFF) run signoff/pnce_eco2.toml -j $(THREADS) --out build/signoff/pnce_eco2
+
+# WORST PATHS
+# As make worst-paths, on release 2.1's final database and sign-off's extraction
+# of it, after make eco2-signoff.
+ECO_SPEF_slow := build/signoff/pnce_eco2/parasitics/slow_1p08V_125C.spef
+ECO_SPEF_fast := build/signoff/pnce_eco2/parasitics/fast_1p32V_m40C.spef
+eco2-worst-paths: $(ECO)/8_final.odb
+	@status=0; for mode in func shift; do for corner in slow fast; do \
+	  spef=$(ECO_SPEF_slow); [ $$corner = fast ] && spef=$(ECO_SPEF_fast); \
+	  WP_CORNER=$$corner WP_MODE=$$mode WP_DB=$(ECO)/8_final.odb WP_SPEF=$$spef \
+	    WP_OUT=$(ECO)/reports/worst_paths_$${mode}_$$corner.txt $(BACKEND_OPENROAD) scripts/worst_paths.tcl \
+	    > $(ECO)/logs/worst_paths_$${mode}_$$corner.log 2>&1 || status=1; \
+	  grep -E '^(FAIL|PASS)' $(ECO)/logs/worst_paths_$${mode}_$$corner.log || { echo "FAIL worst_paths $$mode $$corner: no verdict"; status=1; }; \
+	done; done; exit $$status

@@ -345,7 +345,7 @@ Records:
 - r12_worst_paths.rst: the worst setup and hold path of each path class in r12 (``make worst-paths``)
 - r13_r14_liberty.rst: r13 and r14, the flow on sign-off's cell Liberty, and the release run of 1.1
 - r14_worst_paths.rst: the worst setup and hold path of each path class in r14 (``make worst-paths``)
-- signoff.csv: the figures of r13 for ``pnce``, written by ``signoff run --record`` on its build with its views committed (r14 and r15 lie within the record check's bounds of them), and of r15 for ``pnce_eco1``
+- signoff.csv: the figures of rb7 for ``pnce`` (release 2.0) and of re2 for ``pnce_eco2`` (release 2.1), each written by ``signoff run --record`` on that run's build with its views committed
 - p1_power_r15.rst: release 1.2's power and area split by class, unit and clock level, the clock gates' duties and the hold multiplexers, the evidence for revision B (``make power-record``)
 - b1_revision_b.rst: rb0 to rb8, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
 - e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2

@@ -12,9 +12,53 @@ the tones, the channel, the decisions and the output.
 
 The picture is the routed layout of release 2.0 (run rb7, final.gds with the kit's layer
 colours, SRAMs in yellow along the north and south edges), drawn by
-`scripts/layout_picture.py`.
+`scripts/layout_picture.py`. Release 2.1 differs from it only in a few hundred um of
+Metal1 to Metal3.
 
-## Status: signed off, release 2.0
+## Status: release 2.1
+
+Release 2.1 is release 2.0 with ECO 2, made in metal only: STATUS.cpe_fresh (bit 5) and
+STATUS.cpe_missed (bit 6) tell the host whether it has read the latest common phase error
+capture and whether a capture was replaced before any read returned it (interface
+specification, Common phase error). The ECO takes 13 spare cells, adds no cell and moves,
+resizes or removes none, fill included, and changes only Metal1, Via1, Metal2, Via2 and
+Metal3, so wafers of release 2.0 held before Via3 can take it. `rtl/`, `model/`, `tb/`
+and `tests/cases/` stay release 2.0's (RTL frozen at 08c66a6). ECO 2's RTL, model and
+bench changes are patches in `eco/` that make applies to a copy in `build/eco2/src`, and
+its stage scripts are `eco/patch.tcl`, `eco/route.tcl` and `eco/splice.tcl` (run record
+"e2: ECO 2 on release 2.0's database").
+
+`make signoff` builds release 2.0 with the committed flow and signs it off with
+`signoff/pnce.toml`, then runs ECO 2 on release 2.0's final database (`make eco2`) and
+signs off release 2.1 with `signoff/pnce_eco2.toml`, with the project's own checks on
+both. `signoff run signoff/pnce_eco2.toml --release` gives the release bars.
+
+How release 2.1 was built and signed off: run re2 built it on a copy of rb8's build (the
+clean build of release 2.0) with `make eco2` and gave `SIGNOFF FAIL pnce_eco2: 30 passed;
+failed: record` before its figures were recorded, with every own check passing on it.
+The trials before it and run re1, with its open branches and Metal2 area misses, are in
+the run record.
+
+Release 2.1 against release 2.0 (sign-off's figures of runs rb8 and re2):
+
+| figure | release 2.0 | release 2.1 | note |
+|---|---|---|---|
+| cells added, removed, moved, resized | | 0, 0, 0, 0 | fill included; 35 nets rerouted |
+| layers changed | | Metal1, Via1, Metal2, Via2, Metal3 | Via3 to TopMetal2 held by sign-off's frozen check |
+| setup, slow | +0.215 ns | +0.215 ns | the new paths have 2.16 ns or more |
+| hold, fast func / shift | +0.073 / +0.074 ns | +0.073 / +0.074 ns | the new paths have 0.17 ns or more |
+| insertion, slow / fast | 2.578 / 1.176 ns | 2.578 / 1.176 ns | |
+| skew, slow / fast | 0.442 / 0.257 ns | 0.442 / 0.257 ns | |
+| port registers from their mean, slow / fast | 0.250 / 0.154 ns | 0.250 / 0.154 ns | sign-off's port skew 0.300 ns of 0.5 |
+| clock-pin slew, typical | 73.6 ps | 73.6 ps | |
+| worst slew in the clock trees, slow / fast | core_clk 0.411 / 0.264 ns, reg_clk 0.113 / 0.053 ns | the same | at a balance buffer's input (scripts/check_clock.tcl); the SDC sets no clock-path limit |
+| power, typical, workload | 60.941 mW | 60.942 mW | |
+| static IR drop | 0.142% | 0.142% | |
+| registers, chain 0 | 5,211, 647 flops | 5,213, 649 flops | the two new flops in chain 0 |
+| Metal2 / Metal3 wire | 706,136 / 1,245,784 um | 707,790 / 1,247,770 um | Metal4 and Metal5 unchanged |
+| coverage, mutants | 99.65 / 99.13%, 93.3 / 80.0% | 99.66 / 99.14%, 93.3 / 80.0% | release 2.1 on the patched RTL and bench |
+
+### Release 2.0
 
 Release 2.0 is revision B, the first full-layer revision after ECO 1 (specification,
 Power). ECO 1's RTL and model changes are folded into `rtl/` and `model/`, the bench and
@@ -59,7 +103,7 @@ corner on the workload (goal 70.0), with 882,706 um2 of cells instead of 939,322
 | power, typical, workload | 81.0 mW | 60.9 mW | clock 30.0 to 17.9, registers 26.2 to 19.9, logic 21.2 to 19.4, SRAMs 3.7 |
 | cell area | 939,322 um2 | 882,706 um2 | ties 35,214 to 7,018 um2; spare cells, 13,692 um2, included |
 | logic cells at synthesis | 45,769 | 43,567 | hold multiplexers replaced by gates |
-| starting utilization | 54.02% | 53.72% | spare cells included |
+| starting utilization | 54.02% | 53.65% (rb8; rb1 started at 53.72%) | spare cells included, 52.97% without |
 | setup, slow | +0.315 ns | +0.215 ns | thinner: the worst path runs in the reciprocal (u_recip.norm_shift to u_recip.seed_x0), behind the reciprocal gate's strip tree |
 | hold, fast func / shift | +0.083 / +0.100 ns | +0.073 / +0.074 ns | thinner by 10 and 26 ps, repaired to the flow's 0.04 ns margin |
 | insertion, slow / fast | 2.464 / 1.118 ns | 2.578 / 1.176 ns | thinner: each gated tree has a feed, the gate and its driver above the leaves |
@@ -78,6 +122,7 @@ Releases, each signed off by `signoff run --release` on the run named:
 | 1.1 | 6178f87 (design and views of d222c9f) | r14, rebuilt byte for byte by r15 at e8085ca | flow on sign-off's cell Liberty, views characterized per corner |
 | 1.2 | 4b1e872 (design, ECO stage and views), record in c9ae2b1 and 8bdffec | r15 | release 1.1 with ECO 1 (CPE_RE 0x09, CPE_IM 0x0A) made on its routed database |
 | 2.0 | feffdf6 | rb7 (release run), rb8 (clean make signoff) | revision B: ECO 1 in the RTL, finer clock gating, a tree sized for its loads, spare cells |
+| 2.1 | not yet released | re2 | release 2.0 with ECO 2 (STATUS.cpe_fresh and cpe_missed) in Metal1 to Metal3 on 13 spare cells |
 
 Release 1.2 was built from release 1.1's routed database by the ECO stage and patches
 that lived in `eco/` up to 8bdffec. They applied to release 1.1's RTL only, so they left
@@ -90,7 +135,9 @@ r15's build gave `SIGNOFF PASS pnce_eco1: 32 passed`. The record is in the run r
 ## Targets
 
 Release 2.0, measured on run rb7's final database by `signoff run signoff/pnce.toml` unless
-a script is named. The runs are listed in the run table ("Runs", in `runs/`).
+a script is named. Release 2.1, measured on run re2 by `signoff run signoff/pnce_eco2.toml`
+and the same scripts, meets every target with the same figures to the digits shown, except
+5,213 registers and the coverage and mutant figures given above. The runs are listed in the run table ("Runs", in `runs/`).
 
 | target | limit | measured | run | met |
 |---|---|---|---|---|
@@ -107,7 +154,7 @@ a script is named. The runs are listed in the run table ("Runs", in `runs/`).
 | slew, capacitance, fanout, port buffers | Liberty and SDC limits | all pass | rb7 | yes |
 | power (revision B goal) | <= 70.0 mW typical, workload | 60.9 mW (clock 17.9, registers 19.9, logic 19.4, SRAMs 3.7) | rb7 | yes |
 | cell area (revision B goal) | <= 939,322 um2 (release 1.2) | 882,706 um2, spare cells included | rb7 | yes |
-| starting utilization | 54% +- 0.5 | 53.72% with the spare cells (core 1777.92 x 1118.88 um) | rb7 (scripts/check_floorplan.tcl) | yes |
+| starting utilization | 54% +- 0.5 | 53.65% with the spare cells, 52.97% without (core 1777.92 x 1118.88 um) | rb8 (floorplan report and scripts/check_floorplan.tcl) | yes |
 | outline | die 1,997,000 to 2,058,000 um2, aspect 1.5 to 1.7 | 2,050,351 um2, 1.58 | rb7 | yes |
 | static IR drop | <= 3% per rail | 0.142% (1.70 mV) at 60.9 mW typical, fed at the assumed 150 um strap crossings | rb7 | yes |
 | broadcast fanout | <= 32 leaf pins a copy | check passes | rb7 (scripts/check_fanout.tcl) | yes |
