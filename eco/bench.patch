@@ -104,7 +104,7 @@
      bit acked;
      wait_until_ps(request_ps - lead_ps);
      fork
-@@ -1078,6 +1105,13 @@
+@@ -1078,6 +1105,16 @@
      else
        fail($sformatf("CPE_RE read %0d cycles before the first beat of symbol %0d reads 0x%04h, J0 of neither symbol %0d nor %0d",
                       offset, symbol, re, symbol - 1, symbol));
@@ -112,13 +112,16 @@
 +    // A capture before the read finds the one before it unread. One in the read's cycle or
 +    // later leaves cpe_fresh set and cpe_missed as it was.
 +    reg_rd(ADDR_STATUS, status);
-+    check((status & (CPE_FRESH | CPE_MISSED)) == cpe_bits(!saw, saw & trial_unread),
-+          $sformatf("CPE_RE read %0d cycles before the first beat of symbol %0d, %s its capture, earlier capture %s: STATUS 0x%04h, expected cpe_fresh %b and cpe_missed %b",
-+                    offset, symbol, saw ? "saw" : "missed", trial_unread ? "unread" : "read", status, !saw, saw & trial_unread));
++    if ((status & (CPE_FRESH | CPE_MISSED)) != cpe_bits(!saw, saw & trial_unread)) begin
++      string seen = saw ? "saw" : "missed";
++      string earlier = trial_unread ? "unread" : "read";
++      fail($sformatf("CPE_RE read %0d cycles before the first beat of symbol %0d %s its capture, earlier capture %s: STATUS 0x%04h, expected cpe_fresh %b and cpe_missed %b",
++                     offset, symbol, seen, earlier, status, !saw, saw & trial_unread));
++    end
      cpe_expect(symbol, $sformatf("after a CPE_RE read %0d cycles before the first beat", offset));
    endtask
  
-@@ -1133,6 +1167,7 @@
+@@ -1133,6 +1170,7 @@
      assert_core_reset(MIN_RESET_CYCLES);
      wait_core_ready();
      reg_wr(ADDR_STATUS, 16'h001f);
@@ -126,7 +129,7 @@
      write_pilots(0);
      gap_percent = 0;
      ready_percent = 100;
-@@ -1140,20 +1175,28 @@
+@@ -1140,20 +1178,28 @@
  
      // CPE_IM with no CPE_RE read since the core reset
      cpe_symbol(0);
@@ -155,14 +158,14 @@
      cpe_expect(1, "after symbol 1");
  
      // Training and a solve fallback, each after a solved symbol
-@@ -1177,8 +1220,153 @@
+@@ -1177,8 +1223,155 @@
        end
      end
      wait_output_done();
 +    fresh_at_end = 0;
 +    missed_at_end = 0;
-     end_case_checks(0);
-     forget_output();
++    end_case_checks(0);
++    forget_output();
 +
 +    if (boundary >= 0)
 +      cpe_second_pass(boundary);
@@ -180,6 +183,7 @@
 +  task automatic cpe_cut_sequence(input int first, input int cycles, inout bit missed, inout int carried_count);
 +    real phase = $urandom_range(400) * reg_period_ns / 1000.0;
 +    string where = $sformatf("CPE_RE read cut by a register reset %0d cycles after reg_req", cycles);
++    string outcome = "dropped";
 +    logic [15:0] im_before = first > 0 ? case_j0_im(first - 1) : 16'h0000;
 +    logic [15:0] status;
 +    logic [15:0] im;
@@ -217,15 +221,16 @@
 +    reg_transfer_locked(1'b0, ADDR_STATUS, 16'h0, status, acked, 0);
 +    reg_lock.put(1);
 +    reg_rd(ADDR_CPE_IM, im);
-+    if (im === case_j0_im(first))
++    if (im === case_j0_im(first)) begin
 +      carried = 1;
-+    else if (im !== im_before)
++      outcome = "carried out";
++    end else if (im !== im_before)
 +      fail($sformatf("%s: CPE_IM 0x%04h, neither 0x%04h from before nor 0x%04h of symbol %0d", where, im, im_before,
 +                     case_j0_im(first), first));
 +    carried_count += carried;
 +    check((status & (CPE_FRESH | CPE_MISSED)) == cpe_bits(!carried, missed),
 +          $sformatf("%s, %s: STATUS 0x%04h in the first access after the reset, expected cpe_fresh %b and cpe_missed %b",
-+                    where, carried ? "carried out" : "dropped", status, !carried, missed));
++                    where, outcome, status, !carried, missed));
 +    check(!status[STATUS_REQUEST_CUT], $sformatf("%s: STATUS.request_cut set", where));
 +
 +    // Second capture, with cpe_missed cleared first so that it shows whether this one sets it
@@ -235,7 +240,7 @@
 +    end
 +    cpe_capture(first + 1);
 +    missed = !carried;
-+    cpe_status_expect(1, missed, $sformatf("%s, %s: second capture", where, carried ? "carried out" : "dropped"));
++    cpe_status_expect(1, missed, $sformatf("%s, %s: second capture", where, outcome));
 +
 +    // Read repeated
 +    cpe_expect(first + 1, {where, ": read repeated"});
@@ -281,8 +286,8 @@
 +    wait_output_done();
 +    fresh_at_end = next < case_symbol_count;
 +    missed_at_end = missed || next + 1 < case_symbol_count;
-+    end_case_checks(0);
-+    forget_output();
+     end_case_checks(0);
+     forget_output();
 +    load_case(previous_case);
 +    gap_percent = previous_gap;
 +    ready_percent = previous_ready;
@@ -303,13 +308,13 @@
 +    cpe_trial(1, boundary, offset, saw);
 +    trial_unread = 0;
 +    check(offset == boundary && !saw,
-+          $sformatf("CPE_RE read aimed at the capture of symbol 1, %0d cycles before its first beat: %0d cycles, %s",
-+                    boundary, offset, saw ? "saw it" : "missed it"));
++          $sformatf("CPE_RE read aimed at the capture of symbol 1, %0d cycles before its first beat, came %0d cycles before it and %s it",
++                    boundary, offset, saw ? string'("saw") : string'("missed")));
 +    forget_output();
    endtask
  
    // RESET TESTS
-@@ -1271,6 +1459,8 @@
+@@ -1271,6 +1464,8 @@
      fork
        drive_tones();
        begin
@@ -318,7 +323,7 @@
          wait_beats(TONES + 90);
          stream_abort = 1;
          fork
-@@ -1299,6 +1489,8 @@
+@@ -1299,6 +1494,8 @@
        drive_tones();
        wait_output_done();
        begin
@@ -327,7 +332,7 @@
          wait_beats(TONES + 40);
          reg_lock.get(1);
          assert_reg_reset(MIN_RESET_CYCLES);
-@@ -1306,6 +1498,7 @@
+@@ -1306,6 +1503,7 @@
          reg_expect(ADDR_SETTINGS, SETTINGS_MASK, case_settings(0), "SETTINGS after register reset");
          reg_expect(ADDR_CTRL, 16'h0001, 16'h0001, "CTRL.run after register reset");
          reg_expect(ADDR_STATUS, 16'h0012, 16'h0000, "STATUS after register reset");
@@ -335,7 +340,7 @@
        end
      join
      end_case_checks(0);
-@@ -1394,6 +1587,127 @@
+@@ -1394,6 +1592,148 @@
      reg_expect(ADDR_CONFIG, 16'hffff, CONFIG_VALUE, $sformatf("core reset %0d cycles into a transfer: CONFIG", offset));
    endtask
  
@@ -366,7 +371,7 @@
 +
 +  // Core reset in a given core_clk cycle of a CPE_RE read. The read may be served before the
 +  // reset, cut, or held and served after the initialization pass.
-+  task automatic cpe_read_core_reset(input int offset, inout int cuts);
++  task automatic cpe_read_core_reset(input int offset, inout int served, inout int cuts, inout int held);
 +    string where = $sformatf("core reset %0d cycles into a CPE_RE read", offset);
 +    logic [15:0] value;
 +    bit acked;
@@ -382,8 +387,24 @@
 +    forget_output();
 +    if (value !== 16'h0000 && value !== case_j0_re(0) && value !== 16'(ONE_Q14))
 +      fail($sformatf("%s: reads 0x%04h", where, value));
++    served += value === case_j0_re(0);
 +    cuts += value === 16'h0000;
++    held += value === 16'(ONE_Q14);
 +    cpe_status_after_reset(where, value === 16'h0000);
++    cpe_after_reset(where);
++  endtask
++
++  // A CPE_RE read raised in the first reg_clk cycle after a core reset waits for the
++  // initialization pass and reads the reset value.
++  task automatic cpe_read_held();
++    string where = "CPE_RE read raised in the first cycle after a core reset";
++    logic [15:0] value;
++    capture_after_reset(where);
++    assert_core_reset(MIN_RESET_CYCLES);
++    reg_rd(ADDR_CPE_RE, value);
++    forget_output();
++    check(value === 16'(ONE_Q14), $sformatf("%s: reads 0x%04h", where, value));
++    cpe_status_after_reset(where, 0);
 +    cpe_after_reset(where);
 +  endtask
 +
@@ -440,7 +461,9 @@
 +  // Each reset in each cycle of a CPE_RE read, with symbol 0 of case qam256 captured before.
 +  task automatic cpe_reset_sweeps();
 +    int transfer_cycles;
++    int served = 0;
 +    int cuts = 0;
++    int held = 0;
 +    logic [15:0] value;
 +    load_case("qam256");
 +    check(case_j0_re(0) != 16'h0000 && case_j0_re(0) != 16'(ONE_Q14), "case qam256: J0 of symbol 0 has a real part of 0 or 1");
@@ -453,9 +476,12 @@
 +    assert_core_reset(MIN_RESET_CYCLES);
 +    wait_core_ready();
 +    for (int offset = 0; offset <= int'(transfer_cycles * reg_period_ns / core_period_ns); offset++)
-+      cpe_read_core_reset(offset, cuts);
-+    $display("core reset in a CPE_RE read: %0d reads cut", cuts);
++      cpe_read_core_reset(offset, served, cuts, held);
++    $display("core reset in a CPE_RE read: %0d reads served before it, %0d cut, %0d held for the initialization pass",
++             served, cuts, held);
 +    check(cuts > 0, "no core reset cut a CPE_RE read");
++    check(served > 0, "no CPE_RE read completed before a core reset in it");
++    cpe_read_held();
 +    for (int cycles = 0; cycles < transfer_cycles; cycles++)
 +      cpe_read_both_resets(cycles);
 +  endtask
@@ -463,7 +489,7 @@
    // R2 R3 R7
    task automatic test_resets();
      int transfer_cycles;
-@@ -1438,6 +1752,20 @@
+@@ -1438,6 +1778,20 @@
      for (int offset = 0; offset <= transfer_cycles + 2; offset++)
        reg_reset_during_transfer(offset);
  
@@ -484,7 +510,7 @@
      // Core reset in each cycle of a transfer
      for (int offset = 0; offset <= int'(transfer_cycles * reg_period_ns / core_period_ns) + 3; offset++) begin
        core_reset_during_transfer(offset, 0);
-@@ -1911,6 +2239,9 @@
+@@ -1911,6 +2265,9 @@
      ready_percent = 80;
      load_case("qam16");
      run_case(0);
@@ -494,7 +520,7 @@
    endtask
  
    // R7
-@@ -1932,6 +2263,9 @@
+@@ -1932,6 +2289,9 @@
          reg_rd(ADDR_STATUS, status);
          check(status[STATUS_SOLVE_FALLBACK] == fallback_seen,
                $sformatf("STATUS.solve_fallback %b during output of symbol %0d, expected %b", status[STATUS_SOLVE_FALLBACK], s, fallback_seen));
@@ -504,7 +530,7 @@
          if (status[STATUS_SOLVE_FALLBACK]) begin
            reg_wr(ADDR_STATUS, 16'h0004);
            fallback_seen = 0;
-@@ -1942,6 +2276,8 @@
+@@ -1942,6 +2302,8 @@
        logic [15:0] status;
        reg_rd(ADDR_STATUS, status);
        check(status[STATUS_SOLVE_FALLBACK] == fallback_seen, "STATUS.solve_fallback after the last symbol");
@@ -638,13 +664,13 @@
 +        access(1'b0, ADDR_STATUS, 16'h0, value);
 +        if (value != expected) begin
 +          fail($sformatf("STATUS %h after a capture %0d cycles from a CPE_RE read, earlier capture %s, expected %h",
-+                         value, distance, unread ? "unread" : "read", expected));
++                         value, distance, unread ? string'("unread") : string'("read"), expected));
 +        end
 +        expect_reg(ADDR_CPE_RE, new_re);
 +        write_reg(ADDR_STATUS, 16'h0040);
 +      end
 +      if (same_cycle[0] == 0 || same_cycle[1] == 0 || same_cycle[2] == 0 || same_cycle[3] == 0) begin
-+        fail($sformatf("capture in the cycle of a CPE_RE read not met at every phase, earlier capture %s", unread ? "unread" : "read"));
++        fail($sformatf("capture in the cycle of a CPE_RE read not met at every phase, earlier capture %s", unread ? string'("unread") : string'("read")));
 +      end
 +    end
 +

@@ -329,6 +329,28 @@ that decided something.
      - 0
      - 43,567 logic, 64,190 placed
      - 882,706
+   * - re1
+     - release 2.0 (rb8's build), ECO 2 stages at 4aa5822
+     - 2
+     - ECO 2 sign-off: parasitics (two open branches), routing and drc (two Metal2 min-area misses) and record failed
+     - +0.215
+     - 0
+     - +0.073 func, +0.074 shift
+     - 0
+     - 2 (M2.d)
+     - 43,012 logic (resynthesized), 64,190 placed
+     - 882,706
+   * - re2
+     - release 2.0 (rb8's build), ECO 2 stages at b5f9f57
+     - 2
+     - ECO 2 sign-off: 30 passed, record failed (no figures yet); every own check passed
+     - +0.215
+     - 0
+     - +0.073 func, +0.074 shift
+     - 0
+     - 0
+     - 43,012 logic (resynthesized), 64,190 placed
+     - 882,706
 
 Records:
 
@@ -349,4 +371,5 @@ Records:
 - p1_power_r15.rst: release 1.2's power and area split by class, unit and clock level, the clock gates' duties and the hold multiplexers, the evidence for revision B (``make power-record``)
 - b1_revision_b.rst: rb0 to rb8, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
 - e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2
+- e2_eco2.rst: the trials, re1 and re2, ECO 2 on release 2.0's database in metal only, and the worst paths of releases 2.0 and 2.1
 - layout.png: the routed layout of release 2.0, rb7's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)
