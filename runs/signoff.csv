@@ -41,10 +41,15 @@ pnce_eco2,bench_register_cycles,7
 pnce_eco2,cell_area_um2,882706
 pnce_eco2,core_area_um2,1.98928e+06
 pnce_eco2,die_area_um2,2.05035e+06
+pnce_eco2,die_aspect,1.57685
+pnce_eco2,excepted_endpoints,170
+pnce_eco2,exceptions,17
 pnce_eco2,hold_slack_ns,0.073497
+pnce_eco2,max_delays_ns,67.272
 pnce_eco2,period_ns,7.272
 pnce_eco2,power_mw,60.9416
 pnce_eco2,setup_slack_ns,0.215492
+pnce_eco2,symbol_cycle_margin,297
 pnce_eco2,synth_cells,93932
 pnce_eco2,timed_endpoints,22704
 pnce_eco2,wire_length_um,3.62746e+06
