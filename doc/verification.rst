@@ -406,6 +406,220 @@ Weak points of these checks:
   fails on the same copy (entry written more than once). On the working tree the bench
   passes, with 77 of the 104 cut reads carried out.
 
+ECO 2 bench
+-----------
+
+Release 2.1 adds two core-domain bits to STATUS (Cascais-PNCE interface, Status and Common
+phase error). cpe_fresh (bit 5, read only) is set by a capture and cleared by a CPE_RE read
+that the core carries out, unless a capture falls in the cycle of that read. cpe_missed
+(bit 6, W1C) is set by a capture that finds cpe_fresh set, except in the cycle of a CPE_RE
+read. The core reset clears both, the register reset alone leaves them. The outcomes that
+we test are the rows of Cascais-PNCE interface, Requests that meet.
+
+The bench changes are in ``eco/bench.patch``, which ``make eco2-source`` applies with the
+RTL and model patches to the copy in ``build/eco2/src``. ``tb/`` itself stays release
+2.0's. The expectations were written from the interface specification alone. The bench
+masks bits 5 and 6 with its own constants (``CPE_FRESH``, ``CPE_MISSED``) rather than the
+package names that the RTL patch adds, so a wrong bit position in the RTL shows.
+
+Changed expectations
+~~~~~~~~~~~~~~~~~~~~
+
+Only these three expectations move. No check was removed or loosened.
+
+================== ================================ ======== ================= ===========================================
+file               check                            old      new               reason
+================== ================================ ======== ================= ===========================================
+tb/pnce_tb.sv      check_register_map, STATUS       0x0008   0x0048            case qam64 gives three captures with no
+                   (test=framing)                                              CPE_RE read between them, so the second
+                                                                               sets cpe_missed. The CPE_RE read of the
+                                                                               end-of-case checks has cleared cpe_fresh
+tb/pnce_tb.sv      test_registers, STATUS after     0x0000   0x0040            the same for case qam16. The writes of
+                   unmapped writes                                             0xffff to 0x0B to 0x3F must not clear it
+tb/unit/regs_tb.sv CPE_RE register reset sweep,     0x0000   0x0020 if the     the capture before the cut read stays
+                   STATUS after the cut read                 core dropped the  unread when the core did not carry the
+                                                             read, else 0x0000 read out
+================== ================================ ======== ================= ===========================================
+
+Top-level testbench
+~~~~~~~~~~~~~~~~~~~
+
+Every end-of-case check now reads STATUS before and after the last pair. A case run without
+CPE_RE reads must show both bits set, then cpe_missed alone. A case run with ``follow_cpe``
+(test=qam, acquire, cases) reads each pair thousands of cycles before the next capture, so
+both bits must be clear. test=singular checks the bits after the first beat of every symbol.
+
+The rows of the table are covered as follows.
+
+================================================= ============== ==============================================
+row                                               run            how
+================================================= ============== ==============================================
+capture and CPE_RE read in one core cycle         registers      every trial of the capture search checks
+                                                                 STATUS, including the one at the boundary
+                                                                 (first result beat 66 cycles after the
+                                                                 request). Case cpe then runs again from a
+                                                                 core reset, and the read is aimed at the
+                                                                 capture of symbol 1 with that of symbol 0
+                                                                 unread: cpe_fresh must stay 1 and cpe_missed 0
+capture while cpe_fresh is 1                      most runs      end-of-case checks, test=singular per symbol,
+                                                                 and the second capture of a dropped cut read
+capture while cpe_fresh is 0                      registers      symbols 0 and 1 of case cpe
+CPE_RE read with cpe_fresh 0                      registers      the read of CPE_RE before symbol 1
+capture and W1C of cpe_missed in one cycle        (regs_tb)      not placed from the ports, see below
+W1C of STATUS with bit 5 set                      registers      0x0020 with cpe_fresh 1, 0xffff with it 0
+core reset during a CPE_RE read                   bist_release   core reset in each core_clk cycle 0 to 19
+                                                                 after reg_req, one capture of case qam256
+                                                                 before each. STATUS is the first access
+                                                                 after the reset, then CPE_IM, CPE_RE and
+                                                                 CPE_IM. A read raised in the first reg_clk
+                                                                 cycle after a core reset must wait and
+                                                                 return 0x4000
+register reset during a CPE_RE read               resets         capture, CPE_RE read cut by a register reset
+                                                                 0 to 6 reg_clk cycles after reg_req (a random
+                                                                 phase in the cycle), second capture, read
+                                                                 repeated. CPE_IM tells whether the core
+                                                                 carried the cut read out. STATUS is read in
+                                                                 the first reg_clk cycle after the reset
+both resets together                              bist_release   both asserted 0 to 6 reg_clk cycles into a
+                                                                 CPE_RE read, STATUS first, then the pair
+W1C of STATUS during the initialization pass      resets         presented in the first reg_clk cycle after a
+                                                                 core reset. Its reg_ack must come after
+                                                                 s_tone_tready rises, and both bits read 0
+================================================= ============== ==============================================
+
+Each reset alone and both together also fall in traffic with both bits set (test=resets,
+symbols 0 and 1 of qam16 captured and unread). The core reset must clear them, the register
+reset must leave them. A STATUS read is made in the first reg_clk cycle after a core reset
+with cpe_missed set before it, after every cut register reset, and after both resets in
+the sweep.
+
+The sweeps need a capture before each reset, about 40 us of simulation each, so they are
+spread over the runs with room under the 2 ms watchdog: the register reset sequence in
+test=resets, the core reset and both-reset sweeps in test=bist_release.
+
+Register-file unit bench
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``tb/unit/regs_tb.sv`` (run by ``tb/unit/run_periphery.sh``) can see the cycle in which the
+core carries a request out, so the rows that need an exact cycle are tested there. Each
+request is first timed with a late capture at each of the four core_clk phases, and the
+capture is then aimed from 2 cycles before to 2 cycles after it. The outcome follows the
+measured distance.
+
+- capture beside a CPE_RE read, with the capture before it read and unread (40 trials)
+- capture beside a W1C of cpe_missed, with cpe_fresh set, so that the capture sets
+  cpe_missed, and clear (40 trials)
+- writes of 0x0020 and 0xffff with cpe_fresh 1 and 0
+- register reset alone with both bits set, then core reset alone, then both together
+
+Runs
+~~~~
+
+``signoff run signoff/pnce_eco2.toml --only design,bench -j 4`` on the copy from
+``make eco2-source`` passes all twelve runs (``PASS bench 16 of 16 items passed``). The
+simulated time of the runs that changed:
+
+==================== ============== ============= ======
+run                  before (us)    after (us)    result
+==================== ============== ============= ======
+test=registers       1,014          1,142         pass
+test=resets          839            1,501         pass
+test=bist_release    371            1,472         pass
+test=workload        474.26         474.42        pass
+==================== ============== ============= ======
+
+The other runs gain one or two register reads. Together the runs took 3.4 s of simulation
+before and 5.5 s after on a loaded machine. test=workload, whose activity gives power, gains
+one STATUS read at its end.
+
+The runs print:
+
+- ``CPE_RE read in the cycle of a capture: first result beat 66 cycles after the request, 8 searches``
+- ``register reset in a CPE_RE read: 5 of 7 reads carried out``
+- ``core reset in a CPE_RE read: 11 reads served before it, 9 cut, 0 held for the initialization pass``
+
+``tb/unit/run_periphery.sh`` on the patched copy gives ``PASS regs_tb`` with
+``INFO captures -2, -1, 0, 1 and 2 core_clk cycles from the request: 10, 18, 16, 16 and 11 of 80``.
+Release 2.0's regs_tb fails on the patched RTL (27 errors, all the STATUS read after a
+dropped cut read), which is the third changed expectation.
+
+Wrong copies
+~~~~~~~~~~~~
+
+Each wrong copy changes ``rtl/pnce_regs.sv`` of the patched copy in one place. The top
+bench was run with its error printing uncapped to see every check that fired.
+
+================================== ========================================================
+wrong copy of the patched RTL      runs that fail on it
+================================== ========================================================
+w1 cpe_missed set by a capture in  registers, regs_tb
+the cycle of a CPE_RE read
+w2 cpe_fresh cleared by a STATUS   registers, regs_tb
+write
+w3 cpe_missed cleared by the       resets, regs_tb
+register reset
+w4 a read wins over a capture in   registers, regs_tb
+its cycle (cpe_fresh cleared)
+w5 a W1C wins over a capture that  regs_tb only
+sets cpe_missed
+w6 cpe_missed kept by the core     registers, resets, bist_release, regs_tb
+reset
+w7 cpe_fresh cleared by a CPE_IM   registers, resets, regs_tb
+read
+w8 cpe_missed set by a capture     qam, acquire, registers, resets, singular, bist_release,
+without cpe_fresh                  cases, regs_tb
+w9 requests served during the      resets (the W1C acknowledged early), bist_release,
+initialization pass                regs_tb
+w10 cpe_missed never set           every run but qam, acquire and cases, and regs_tb
+w11 a write of bit 5 sets          registers, resets, regs_tb
+cpe_fresh
+w12 cpe_fresh kept through the     resets, bist_release, regs_tb
+resets
+w13 a cut read returns the old     bist_release, regs_tb
+data
+w14 the core never cuts a request  bist_release, regs_tb
+w15 CPE_IM inverted                every run and regs_tb
+w16 request_cut set after a        every run but bist_release, and regs_tb
+register reset
+w17 a slow acknowledge             registers, resets, regs_tb
+================================== ========================================================
+
+The checks that guard the bench's own timing and data cannot be reached by a wrong status
+bit, so they were shown failing on a bench or case changed for the purpose: the read aimed
+at the capture's cycle moved by one cycle, every cut at offset 0 or past reg_ack, the core
+resets moved past the read or kept to its first 4 cycles, J0 of case cpe with equal
+imaginary parts in symbols 1 and 2, J0 of case qam256 symbol 0 set to (16384, 0), and in
+regs_tb the aimed captures moved 12 cycles later.
+
+Weak points
+~~~~~~~~~~~
+
+- A W1C of cpe_missed in the capture's cycle cannot be placed from the ports, because the
+  interface specification gives the core cycle of a read but not of a write. Only regs_tb
+  tests it, and regs_tb is not a sign-off run. The copy in which the W1C wins passes every
+  top-level run.
+- The per-cycle reset sweeps set only cpe_fresh before each reset (one capture each).
+  cpe_missed is cleared by a core reset in traffic, after case qam16 in test=registers, in
+  the first-cycle STATUS read of test=resets and in regs_tb.
+- A W1C during the initialization pass waits, and both bits are 0 after the core reset, so
+  a flop on an ungated clock cannot be seen at the ports. Equivalence covers that, and
+  regs_tb ties ``initializing`` low.
+- In the core reset sweep no read was held for the pass, since each reset starts after
+  reg_req. The held outcome is tested by a read raised right after a core reset.
+- The cut register reset steps by whole reg_clk cycles at one random phase each, seven
+  attempts. The 5 ns steps are in regs_tb.
+- test=resets ends at 1.50 ms and test=bist_release at 1.47 ms of the 2 ms watchdog.
+- The copy whose core never cuts a request passed every release 2.0 check of test=resets.
+  Only the new CPE_RE sweep and regs_tb catch it.
+- Sign-off's gate-level runs, coverage (99.66% of lines, 99.14% of branches) and mutants
+  (93.3% and 80.0%) ran on the patched bench in run re2. The mutant draw put none in the
+  new logic, so the wrong copies above stand in for that.
+
+The reference model's ``CaptureStatus`` (``eco/model.patch``) steps the two bits once per
+core cycle, and its self-tests cover the same rows. They were seen to fail on a copy of the
+model whose CPE_RE read does not clear cpe_fresh. The wrong copies above were run by the
+bench's author on the patch as committed, with error printing uncapped.
+
 Open points
 -----------
 

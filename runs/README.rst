@@ -351,6 +351,28 @@ that decided something.
      - 0
      - 43,012 logic (resynthesized), 64,190 placed
      - 882,706
+   * - rc1
+     - d8982e5 clean clone
+     - 2
+     - make signoff of release 2.0 in one go: SIGNOFF PASS (30 passed), every own check passed, databases and views byte for byte rb8's
+     - +0.215
+     - 0
+     - +0.073 func, +0.074 shift
+     - 0
+     - 0
+     - 43,567 logic, 64,190 placed
+     - 882,706
+   * - rc2
+     - 6c64d2a in rc1's clone and build
+     - 2
+     - make signoff: release 2.0 SIGNOFF PASS (30 passed); ECO 2 built byte for byte as re2, its sign-off 30 passed, record failed (five figures not yet recorded)
+     - +0.215
+     - 0
+     - +0.073 func, +0.074 shift
+     - 0
+     - 0
+     - 43,012 logic (resynthesized), 64,190 placed
+     - 882,706
 
 Records:
 

@@ -114,6 +114,31 @@ fault caught: ``FAIL spare_band_0_inv_1 input A is not tied low in its group``),
 order, X check and latency 22 on the patched RTL, clock at both corners and modes, fanout,
 and the scan shift (``SCAN PASS: 9 chains, 5213 flops``).
 
+Release runs
+------------
+
+- rc1: ``make signoff`` in a clean clone of d8982e5 with an empty HOME built release 2.0
+  from nothing: 8_final.odb, 8_final.v, pnce.lef and both timing models hash as rb8's, and
+  ``SIGNOFF PASS pnce: 30 passed; not applicable: lock, frozen, levels, faults`` with every
+  own check passing.
+- rc2: ``make signoff`` at 6c64d2a in the same clone and build folder. No release 2.0
+  stage ran again, release 2.0 signed off again (``SIGNOFF PASS pnce: 30 passed``), and
+  ``make eco2`` built release 2.1, whose 8_final.odb, 8_final.v, pnce.lef and timing models
+  hash as re2's. Its sign-off gave ``SIGNOFF FAIL pnce_eco2 (not signed off): 30 passed;
+  failed: record; not applicable: lock, levels, faults``::
+
+    FAIL  record       14 of 15 items passed, 0 s
+            fail listed: 5 figures are not in runs/signoff.csv (--record writes them): die_aspect,
+            excepted_endpoints, exceptions, max_delays_ns, symbol_cycle_margin
+
+  The first record run on re2 had left out the exceptions and goals checks that give those
+  figures. A second ``--record`` run on re2's build with them added wrote the five rows
+  (d6f0bf0).
+- The release run, ``signoff run signoff/pnce_eco2.toml --release`` in the project's
+  checkout at d6f0bf0 on re2's build, gave ``SIGNOFF PASS pnce_eco2: 32 passed; not
+  applicable: levels, faults``, with ``PASS  lock``, ``PASS  rebuilt``, ``PASS  frozen
+  14 of 14``, ``PASS  goals 13 of 13`` and ``PASS  record 20 of 20``.
+
 Release 2.0 against release 2.1
 -------------------------------
 

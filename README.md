@@ -33,11 +33,27 @@ its stage scripts are `eco/patch.tcl`, `eco/route.tcl` and `eco/splice.tcl` (run
 signs off release 2.1 with `signoff/pnce_eco2.toml`, with the project's own checks on
 both. `signoff run signoff/pnce_eco2.toml --release` gives the release bars.
 
-How release 2.1 was built and signed off: run re2 built it on a copy of rb8's build (the
-clean build of release 2.0) with `make eco2` and gave `SIGNOFF FAIL pnce_eco2: 30 passed;
-failed: record` before its figures were recorded, with every own check passing on it.
-The trials before it and run re1, with its open branches and Metal2 area misses, are in
-the run record.
+How release 2.1 was built and signed off (run record "e2: ECO 2 on release 2.0's
+database"):
+
+- rc1, `make signoff` in a clean clone of d8982e5 with an empty HOME, built release 2.0
+  from nothing. Its final database, netlist, abstract and timing models came out byte for
+  byte as rb8's, and it gave `SIGNOFF PASS pnce: 30 passed` with every own check passing.
+- rc2, `make signoff` at 6c64d2a in the same clone and build folder, redid no release 2.0
+  stage (their inputs hashed the same), signed off release 2.0 again (`SIGNOFF PASS pnce:
+  30 passed`), ran ECO 2 (`make eco2`) and signed off release 2.1: `SIGNOFF FAIL
+  pnce_eco2: 30 passed; failed: record`, because five figures of `pnce_eco2` (die_aspect,
+  exceptions, excepted_endpoints, max_delays_ns, symbol_cycle_margin) were not yet in
+  `runs/signoff.csv`. d6f0bf0 recorded them. ECO 2's final database, netlist, abstract and
+  timing models in rc2 are byte for byte those of re2, the run that the figures and views
+  come from.
+- `signoff run signoff/pnce_eco2.toml --release` in the project's checkout at d6f0bf0, on
+  re2's build (whose ECO results rc2 reproduced byte for byte), gave `SIGNOFF PASS
+  pnce_eco2: 32 passed; not applicable: levels, faults`, with lock, rebuilt, goals, frozen
+  and record among the passed checks. Every own check passed on release 2.1 in re2 and
+  rc2: floorplan and scan with the used spares listed (and the unlisted-spare fault
+  caught), pin order, X check and write-back latency 22 on the patched RTL, clock, fanout,
+  and the scan shift through nine chains (5,213 flops). `signoff/pending` is empty.
 
 Release 2.1 against release 2.0 (sign-off's figures of runs rb8 and re2):
 
@@ -122,7 +138,7 @@ Releases, each signed off by `signoff run --release` on the run named:
 | 1.1 | 6178f87 (design and views of d222c9f) | r14, rebuilt byte for byte by r15 at e8085ca | flow on sign-off's cell Liberty, views characterized per corner |
 | 1.2 | 4b1e872 (design, ECO stage and views), record in c9ae2b1 and 8bdffec | r15 | release 1.1 with ECO 1 (CPE_RE 0x09, CPE_IM 0x0A) made on its routed database |
 | 2.0 | feffdf6 | rb7 (release run), rb8 (clean make signoff) | revision B: ECO 1 in the RTL, finer clock gating, a tree sized for its loads, spare cells |
-| 2.1 | not yet released | re2 | release 2.0 with ECO 2 (STATUS.cpe_fresh and cpe_missed) in Metal1 to Metal3 on 13 spare cells |
+| 2.1 | d6f0bf0 | re2 (views and record), rc2 (make signoff) | release 2.0 with ECO 2 (STATUS.cpe_fresh and cpe_missed) in Metal1 to Metal3 on 13 spare cells |
 
 Release 1.2 was built from release 1.1's routed database by the ECO stage and patches
 that lived in `eco/` up to 8bdffec. They applied to release 1.1's RTL only, so they left
@@ -197,7 +213,8 @@ from a report, a review or a failing test, named in its commit.
 | `signoff/` | the sign-off configuration `pnce.toml`, the locked limits, the power sources and the open items (`pending`) |
 | `doc/` | specification (`plan.rst`), interface, review table, verification notes, integration notes |
 | `runs/` | the run table and a record of each run that decided something |
-| `views/` | the hand-off abstract and timing models of release 2.0 from rb7, generated (see `views/README.rst`) |
+| `views/` | the hand-off abstract and timing models of release 2.0 from rb7, and of release 2.1 from re2 in `views/eco2/`, generated (see `views/README.rst`) |
+| `eco/` | ECO 2: the RTL, model and bench patches, the stage scripts, the spares used and passed over, and its make file |
 
 ## Tools
 
@@ -210,9 +227,12 @@ The IHP SG13G2 kit is used as installed in `$PDK_ROOT/ihp-sg13g2`.
 
 | command | does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, the flow through placement, the early sign-off on the placed database, the floorplan and scan check, the four-state X check |
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants (release 2.0's bench, and release 2.1's patched bench on its patched RTL), the flow through placement, the early sign-off on the placed database, the floorplan and scan check, the four-state X check |
 | `make place` | synthesis, floorplan, power grid, placement |
-| `make signoff` | every stage to GDS and the hand-off views, then `signoff run` and the project's own checks (floorplan and scan, pin order, X check, write-back latency, clock, fanout, scan shift), each run whatever the others say |
+| `make signoff` | every stage of release 2.0 to GDS and the hand-off views, then `signoff run` and the project's own checks (floorplan and scan, pin order, X check, write-back latency, clock, fanout, scan shift); then ECO 2 on release 2.0's final database (`make eco2`), `signoff run signoff/pnce_eco2.toml` and the same checks on release 2.1 (`make eco2-checks`), each run whatever the others say |
+| `make eco2` | the patched copy in `build/eco2/src`, its synthesis, and ECO 2's stages (taps, patch, branch route, splice, timing, final views) into `build/eco2/` |
+| `make eco2-worst-paths`, `make update-eco2-views` | as `make worst-paths` and `make update-views`, for release 2.1 |
+| `signoff run signoff/pnce_eco2.toml --release` | the release bars of release 2.1 on a finished build |
 | `make update-views` | copies the abstract and the timing models of the last run into `views/` |
 | `make layout-picture` | draws the routed layout into `build/pnce/layout.png` |
 | `make worst-paths` | after `make signoff`: the worst setup and hold path of each path class in each mode, on sign-off's extraction, into `build/pnce/reports/worst_paths_*.txt` |
@@ -221,4 +241,7 @@ The IHP SG13G2 kit is used as installed in `$PDK_ROOT/ihp-sg13g2`.
 | `bash tb/unit/run_units.sh` and the other `tb/unit/run_*.sh` | unit benches |
 | `python3 model/test_model.py` | self-tests of the reference model |
 
-`build/` is scratch; every result is rebuilt from the committed files.
+`build/` is scratch; every result is rebuilt from the committed files. `.ci/run` on a clean
+clone of 6c64d2a with an empty HOME passed in 1,524 s, over the 20-minute aim, on a machine
+busy with the release runs; the patched bench of release 2.1 with its coverage and mutants
+is the part that this release adds.
