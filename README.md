@@ -74,6 +74,19 @@ Release 2.1 against release 2.0 (sign-off's figures of runs rb8 and re2):
 | Metal2 / Metal3 wire | 706,136 / 1,245,784 um | 707,790 / 1,247,770 um | Metal4 and Metal5 unchanged |
 | coverage, mutants | 99.65 / 99.13%, 93.3 / 80.0% | 99.66 / 99.14%, 93.3 / 80.0% | release 2.1 on the patched RTL and bench |
 
+Closed with release 2.1: mutant survivor 109 of release 2.0 (`solving <= 1'b0` inverted) is
+shown equivalent by an SBY proof (`make formal`, proof `sequencer`), which fails on two
+non-equivalent copies (`make formal-faults`); the once-only check on a cut CPE_RE read
+fails on a handshake that repeats the read (`tb/unit/run_periphery.sh --faults`); the clock
+check reports the worst slew at every clock-tree pin; the starting utilization is given as
+rb8's 53.65%.
+
+Open: the margins of release 2.0 stand (setup +0.215 ns, fast hold +0.073 ns, insertion
+2.578 ns of 2.7, port skew 0.300 of 0.5 ns). A W1C of cpe_missed in the cycle of a
+capture is tested only in the register file's unit bench, since the interface gives no
+core cycle for a write. Sign-off's own mutant draw still counts 109 as a survivor. CI took
+25 minutes, over its 20-minute aim.
+
 ### Release 2.0
 
 Release 2.0 is revision B, the first full-layer revision after ECO 1 (specification,
