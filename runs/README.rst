@@ -365,7 +365,7 @@ that decided something.
    * - rc2
      - 6c64d2a in rc1's clone and build
      - 2
-     - make signoff: release 2.0 SIGNOFF PASS (30 passed); ECO 2 built byte for byte as re2, its sign-off 30 passed, record failed (five figures not yet recorded)
+     - make signoff: release 2.0 SIGNOFF PASS (30 passed); ECO 2 built byte for byte as re2, its sign-off 30 passed, record failed (five figures not yet recorded); --release at d6f0bf0 on its build: SIGNOFF PASS pnce_eco2 (31 passed)
      - +0.215
      - 0
      - +0.073 func, +0.074 shift

@@ -138,6 +138,8 @@ Release runs
   checkout at d6f0bf0 on re2's build, gave ``SIGNOFF PASS pnce_eco2: 32 passed; not
   applicable: levels, faults``, with ``PASS  lock``, ``PASS  rebuilt``, ``PASS  frozen
   14 of 14``, ``PASS  goals 13 of 13`` and ``PASS  record 20 of 20``.
+- The same ``--release`` run in rc2's clone, updated to d6f0bf0, on rc2's build gave
+  ``SIGNOFF PASS pnce_eco2: 31 passed; not applicable: lock, levels, faults``.
 
 Release 2.0 against release 2.1
 -------------------------------

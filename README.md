@@ -54,6 +54,9 @@ database"):
   rc2: floorplan and scan with the used spares listed (and the unlisted-spare fault
   caught), pin order, X check and write-back latency 22 on the patched RTL, clock, fanout,
   and the scan shift through nine chains (5,213 flops). `signoff/pending` is empty.
+- The same `--release` run in rc2's clone, updated to d6f0bf0, on rc2's own build gave
+  `SIGNOFF PASS pnce_eco2: 31 passed; not applicable: lock, levels, faults` (lock is
+  compared only in the project's checkout).
 
 Release 2.1 against release 2.0 (sign-off's figures of runs rb8 and re2):
 
@@ -151,7 +154,7 @@ Releases, each signed off by `signoff run --release` on the run named:
 | 1.1 | 6178f87 (design and views of d222c9f) | r14, rebuilt byte for byte by r15 at e8085ca | flow on sign-off's cell Liberty, views characterized per corner |
 | 1.2 | 4b1e872 (design, ECO stage and views), record in c9ae2b1 and 8bdffec | r15 | release 1.1 with ECO 1 (CPE_RE 0x09, CPE_IM 0x0A) made on its routed database |
 | 2.0 | feffdf6 | rb7 (release run), rb8 (clean make signoff) | revision B: ECO 1 in the RTL, finer clock gating, a tree sized for its loads, spare cells |
-| 2.1 | d6f0bf0 | re2 (views and record), rc2 (make signoff) | release 2.0 with ECO 2 (STATUS.cpe_fresh and cpe_missed) in Metal1 to Metal3 on 13 spare cells |
+| 2.1 | d6f0bf0 | re2 (views, record, release run), rc2 (make signoff, release run on its build) | release 2.0 with ECO 2 (STATUS.cpe_fresh and cpe_missed) in Metal1 to Metal3 on 13 spare cells |
 
 Release 1.2 was built from release 1.1's routed database by the ECO stage and patches
 that lived in `eco/` up to 8bdffec. They applied to release 1.1's RTL only, so they left
