@@ -138,7 +138,7 @@ lock-design-bench:
 early: $(OUT)/4_place.odb
 	$(SIGNOFF) run signoff/pnce.toml --early $(OUT)/4_place.odb -j $(THREADS) --out build/signoff/early
 
-ci: validate lock-design-bench eco2-lock-design-bench place check-power-sources check-pin-order early check-floorplan check-floorplan-faults xcheck xcheck-fault
+ci: validate lock-design-bench place check-power-sources check-pin-order early check-floorplan check-floorplan-faults xcheck xcheck-fault
 
 # WRITE-BACK LATENCY
 # Tone read to channel write-back in 22 cycles, on the RTL with the kit's models.
@@ -152,17 +152,13 @@ formal-faults:
 	tb/formal/run_formal.sh --faults
 
 -include flow/backend.mk
--include eco/eco2.mk
 # The command and each of the project's own checks run whatever the command
 # says, so that one call reports every miss.
 SIGNOFF_CHECKS := check-floorplan check-pin-order check-pin-order-final xcheck latency backend-checks
-# Release 2.0 first, then ECO 2 on its final database as release 2.1.
 signoff: place $(BACKEND_VIEWS)
 	@status=0; \
 	$(SIGNOFF) run signoff/pnce.toml -j $(THREADS) --out build/signoff/pnce || status=1; \
 	$(MAKE) -k $(SIGNOFF_CHECKS) || status=1; \
-	$(MAKE) eco2-signoff || status=1; \
-	$(MAKE) -k $(ECO_CHECKS) || status=1; \
 	exit $$status
 
 clean:

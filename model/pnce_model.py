@@ -495,6 +495,25 @@ def write_hex(path, words, digits):
             handle.write(f"{word:0{digits}x}\n")
 
 
+class CaptureStatus:
+    """STATUS.cpe_fresh and STATUS.cpe_missed, one core cycle per step."""
+
+    def __init__(self):
+        self.reset()
+
+    def reset(self):
+        self.fresh = 0
+        self.missed = 0
+
+    def step(self, capture=False, read=False, clear_missed=False):
+        set_missed = capture and self.fresh and not read
+        self.missed = int(bool(set_missed or (self.missed and not clear_missed)))
+        self.fresh = int(bool(capture or (self.fresh and not read)))
+
+    def word(self):
+        return (self.fresh << 5) | (self.missed << 6)
+
+
 def cpe_words(j0):
     return [j0[0] & 0xFFFF, j0[1] & 0xFFFF]
 

@@ -157,11 +157,19 @@ module pnce
   logic signed [15:0] j0_re;
   logic signed [15:0] j0_im;
 
-  pnce_sync u_ready_sync (
-    .clk  (reg_clk),
-    .rst_n(reg_rst_sync_n),
-    .d    (core_ready),
-    .q    (core_ready_sync)
+  // The register side must see core_ready fall at once, so that a request sampled
+  // after a core reset has begun waits instead of being passed to the core and cut.
+  // Only the rise goes through the two flops. test_mode keeps the scan flop
+  // core_ready off their resets.
+  logic ready_sync_rst_n;
+
+  assign ready_sync_rst_n = reg_rst_sync_n & (core_ready | test_mode);
+
+  pnce_reset_sync u_ready_sync (
+    .clk      (reg_clk),
+    .rst_n_in (ready_sync_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_ready_sync)
   );
 
   pnce_regs u_regs (

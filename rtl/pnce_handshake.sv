@@ -83,9 +83,11 @@ module pnce_handshake (
 
   // CORE SIDE
   // A request is taken only while its synchronized level is high, so a level that
-  // falls before the core is ready is dropped and never acknowledged.
+  // falls before the core is ready is dropped and never acknowledged. The level is
+  // sampled on the free clock, because a copy held over the initialization pass would
+  // still show a request that the register side has cut meanwhile.
   pnce_sync u_req_sync (
-    .clk  (core_clk),
+    .clk  (core_free_clk),
     .rst_n(core_rst_n),
     .d    (req_level),
     .q    (req_seen)

@@ -39,6 +39,8 @@ package pnce_pkg;
   localparam int STATUS_SOLVE_FALLBACK = 2;
   localparam int STATUS_FRAME_ERROR = 3;
   localparam int STATUS_REQUEST_CUT = 4;
+  localparam int STATUS_CPE_FRESH = 5;
+  localparam int STATUS_CPE_MISSED = 6;
   localparam int STATUS_BUSY = 8;
 
   localparam logic [2:0] RESET_QAM_BITS = 3'd2;

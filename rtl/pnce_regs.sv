@@ -12,7 +12,7 @@ module pnce_regs
   input  logic [15:0] reg_wdata,
   output logic        reg_ack,
   output logic [15:0] reg_rdata,
-  input  logic        core_ready_sync,    // core_ready through pnce_sync into reg_clk
+  input  logic        core_ready_sync,    // core_ready into reg_clk, falling at once
   // CORE
   input  logic        core_clk,           // stopped during the initialization pass
   input  logic        core_free_clk,      // core_clk ungated, for the gates below
@@ -53,9 +53,8 @@ module pnce_regs
   logic [15:0] done_rdata;
   logic        core_restarted;
   logic        request_cut;
-  logic [1:0]  settle_count;
-  logic        ready_before;
-  logic        restart_event;
+  logic        restart_seen;
+  logic        restart_taken;
   logic        status_clear;
   logic [15:0] port_status;
 
@@ -83,10 +82,15 @@ module pnce_regs
   logic        entry_error_bit;
   logic        solve_fallback_bit;
   logic        frame_error_bit;
+  logic        cpe_fresh_bit;
+  logic        cpe_missed_bit;
   logic [15:0] frame_errors;
   logic [15:0] symbols;
   logic [15:0] read_value;
   logic        read_cpe_re;
+  logic        ready_before;
+  logic        restart_flag;
+  logic        restart_taken_seen;
   logic [15:0] cpe_re;
   logic [15:0] cpe_im;
   logic [15:0] cpe_im_read;
@@ -179,22 +183,23 @@ module pnce_regs
   end
 
   // REGISTER-SIDE STATUS
-  // The synchronizer output is ignored for three cycles after reg_rst_n, so that a core
-  // already running is not taken for a restart.
-  assign restart_event = (settle_count == 2'd3) & core_ready_sync & ~ready_before;
+  // A pass end is taken from the core's restart flag, which stays set until this side
+  // has recorded it, so a pass that ends while reg_rst_n is low is still reported.
+  pnce_sync u_restart_sync (
+    .clk  (reg_clk),
+    .rst_n(reg_rst_n),
+    .d    (restart_flag),
+    .q    (restart_seen)
+  );
 
   always_ff @(posedge reg_clk or negedge reg_rst_n) begin
     if (!reg_rst_n) begin
-      settle_count <= '0;
-      ready_before <= 1'b0;
+      restart_taken <= 1'b0;
       core_restarted <= 1'b0;
       request_cut <= 1'b0;
     end else begin
-      if (settle_count != 2'd3) begin
-        settle_count <= settle_count + 2'd1;
-      end
-      ready_before <= core_ready_sync;
-      core_restarted <= restart_event | (core_restarted & ~(status_clear & wdata_q[STATUS_CORE_RESTARTED]));
+      restart_taken <= restart_seen;
+      core_restarted <= (restart_seen & ~restart_taken) | (core_restarted & ~(status_clear & wdata_q[STATUS_CORE_RESTARTED]));
       request_cut <= req_abort | (request_cut & ~(status_clear & wdata_q[STATUS_REQUEST_CUT]));
     end
   end
@@ -227,6 +232,26 @@ module pnce_regs
   );
 
   // CORE DOMAIN
+
+  // RESTART FLAG
+  // Set at the end of each initialization pass, cleared once the register side has
+  // taken it. The free clock runs through the pass, which the gated one does not.
+  pnce_sync u_restart_taken_sync (
+    .clk  (core_free_clk),
+    .rst_n(core_rst_n),
+    .d    (restart_taken),
+    .q    (restart_taken_seen)
+  );
+
+  always_ff @(posedge core_free_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      ready_before <= 1'b0;
+      restart_flag <= 1'b0;
+    end else begin
+      ready_before <= core_ready;
+      restart_flag <= (core_ready & ~ready_before) | (restart_flag & ~restart_taken_seen);
+    end
+  end
 
   // DECODE
   assign write_ctrl = core_req & core_write & (core_addr == ADDR_CTRL);
@@ -352,6 +377,19 @@ module pnce_regs
     end
   end
 
+  // CAPTURE STATUS
+  // A capture in the cycle of a CPE_RE read is not returned by it, so it keeps
+  // cpe_fresh set and does not count as missed.
+  always_ff @(posedge core_clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
+      cpe_fresh_bit <= 1'b0;
+      cpe_missed_bit <= 1'b0;
+    end else begin
+      cpe_fresh_bit <= s2_done | (cpe_fresh_bit & ~read_cpe_re);
+      cpe_missed_bit <= (s2_done & cpe_fresh_bit & ~read_cpe_re) | (cpe_missed_bit & ~(write_status & core_wdata[STATUS_CPE_MISSED]));
+    end
+  end
+
   always_ff @(posedge frame_errors_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       frame_errors <= '0;
@@ -406,6 +444,8 @@ module pnce_regs
         read_value[STATUS_ENTRY_ERROR] = entry_error_bit;
         read_value[STATUS_SOLVE_FALLBACK] = solve_fallback_bit;
         read_value[STATUS_FRAME_ERROR] = frame_error_bit;
+        read_value[STATUS_CPE_FRESH] = cpe_fresh_bit;
+        read_value[STATUS_CPE_MISSED] = cpe_missed_bit;
         read_value[STATUS_BUSY] = busy;
       end
       ADDR_FRAME_ERRORS: read_value = frame_errors;

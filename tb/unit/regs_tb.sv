@@ -216,6 +216,43 @@ module regs_tb;
     end while ((reg_edges + 1) % 4 != phase);
   endtask
 
+  // CAPTURE BESIDE A REQUEST
+  int core_edges = 0;
+  int capture_edge = 0;
+  int request_edge = 0;
+
+  always @(posedge core_clk) begin
+    core_edges <= core_edges + 1;
+    if (s2_done) begin
+      capture_edge <= core_edges;
+    end
+    if (dut.core_req === 1'b1) begin
+      request_edge <= core_edges;
+    end
+  end
+
+  // Raises a request at the given phase with a capture sampled at the core_clk edge target
+  // cycles after reg_req. distance is the capture's edge less the edge at which the core
+  // carries the request out.
+  task automatic capture_beside(input logic write, input logic [5:0] addr, input logic [15:0] wdata, input int phase,
+                                input int target, input logic [15:0] re, input logic [15:0] im,
+                                output logic [15:0] rdata, output int distance);
+    align(phase);
+    fork
+      access(write, addr, wdata, rdata);
+      begin
+        @(posedge reg_req);
+        repeat (target) @(negedge core_clk);
+        j0_re = re;
+        j0_im = im;
+        s2_done = 1'b1;
+        @(negedge core_clk);
+        s2_done = 1'b0;
+      end
+    join
+    distance = capture_edge - request_edge;
+  endtask
+
   // RESET CHECKS
   always @(negedge reg_clk) begin
     if (!reg_rst_n && (reg_ack || reg_rdata != 16'h0)) begin
@@ -242,6 +279,11 @@ module regs_tb;
   logic [15:0] new_re;
   logic [15:0] new_im;
   logic [15:0] expected;
+  int distance;
+  int read_target [4];
+  int write_target [4];
+  int same_cycle [4];
+  int met [5];
 
   // WATCHDOG
   initial begin
@@ -535,8 +577,8 @@ module regs_tb;
         carried_out += cpe_reads - reads_before;
         trials++;
 
-        // fresh pair
-        expect_reg(ADDR_STATUS, 16'h0000);
+        // fresh pair, cpe_fresh still set if the read was dropped
+        expect_reg(ADDR_STATUS, (cpe_reads == reads_before) ? 16'h0020 : 16'h0000);
         expect_reg(ADDR_CPE_RE, new_re);
         expect_reg(ADDR_CPE_IM, new_im);
       end
@@ -545,6 +587,130 @@ module regs_tb;
     if (carried_out == 0 || carried_out == trials) begin
       fail("CPE_RE reset sweep did not cover both outcomes");
     end
+
+    // CAPTURE BESIDE A CPE_RE READ OR A W1C OF CPE_MISSED
+    // Each request is first timed with a late capture, and the capture then aimed at the
+    // cycles around it. The outcome follows the measured distance.
+    for (int phase = 0; phase < 4; phase++) begin
+      capture(16'h5100, 16'h5200);
+      capture_beside(1'b0, ADDR_CPE_RE, 16'h0, phase, 40, 16'h5300, 16'h5400, value, distance);
+      read_target[phase] = 40 - distance;
+      write_reg(ADDR_STATUS, 16'h0040);
+      capture_beside(1'b1, ADDR_STATUS, 16'h0040, phase, 40, 16'h5500, 16'h5600, value, distance);
+      write_target[phase] = 40 - distance;
+      expect_reg(ADDR_CPE_RE, 16'h5500);
+      write_reg(ADDR_STATUS, 16'h0040);
+    end
+    $display("INFO CPE_RE read carried out %0d, %0d, %0d and %0d core_clk cycles after reg_req at the four phases",
+             read_target[0], read_target[1], read_target[2], read_target[3]);
+
+    for (int d = 0; d < 5; d++) begin
+      met[d] = 0;
+    end
+    for (int unread = 0; unread < 2; unread++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        same_cycle[phase] = 0;
+      end
+      for (int step = 0; step < 20; step++) begin
+        old_im = 16'h6000 + 16'(step);
+        new_re = 16'h7000 + 16'(step);
+        capture(16'h6100 + 16'(step), old_im);
+        if (!unread) begin
+          expect_reg(ADDR_CPE_RE, 16'h6100 + 16'(step));
+        end
+        expect_reg(ADDR_STATUS, unread ? 16'h0020 : 16'h0000);
+        capture_beside(1'b0, ADDR_CPE_RE, 16'h0, step % 4, read_target[step % 4] + step / 4 - 2, new_re, 16'h7100, value, distance);
+        if (distance == 0) begin
+          same_cycle[step % 4]++;
+        end
+        if (distance >= -2 && distance <= 2) begin
+          met[distance + 2]++;
+        end
+        if (distance < 0) begin
+          expected = unread ? 16'h0040 : 16'h0000;
+          if (value != new_re) begin
+            fail($sformatf("CPE_RE read %0d cycles after a capture returns %h, not the capture", -distance, value));
+          end
+        end else begin
+          expected = 16'h0020;
+          if (value != 16'h6100 + 16'(step)) begin
+            fail($sformatf("CPE_RE read %0d cycles before a capture returns %h, not the capture before", distance, value));
+          end
+        end
+        access(1'b0, ADDR_STATUS, 16'h0, value);
+        if (value != expected) begin
+          fail($sformatf("STATUS %h after a capture %0d cycles from a CPE_RE read, earlier capture %s, expected %h",
+                         value, distance, unread ? string'("unread") : string'("read"), expected));
+        end
+        expect_reg(ADDR_CPE_RE, new_re);
+        write_reg(ADDR_STATUS, 16'h0040);
+      end
+      if (same_cycle[0] == 0 || same_cycle[1] == 0 || same_cycle[2] == 0 || same_cycle[3] == 0) begin
+        fail($sformatf("capture in the cycle of a CPE_RE read not met at every phase, earlier capture %s", unread ? string'("unread") : string'("read")));
+      end
+    end
+
+    // A W1C of cpe_missed, with cpe_fresh set so that the capture sets cpe_missed, or clear
+    // so that it does not
+    for (int fresh = 0; fresh < 2; fresh++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        same_cycle[phase] = 0;
+      end
+      for (int step = 0; step < 20; step++) begin
+        capture(16'h6200, 16'h6300);
+        capture(16'h6400 + 16'(step), 16'h6500);
+        if (!fresh) begin
+          expect_reg(ADDR_CPE_RE, 16'h6400 + 16'(step));
+        end
+        expect_reg(ADDR_STATUS, fresh ? 16'h0060 : 16'h0040);
+        capture_beside(1'b1, ADDR_STATUS, 16'h0040, step % 4, write_target[step % 4] + step / 4 - 2, 16'h6600, 16'h6700, value, distance);
+        if (distance == 0) begin
+          same_cycle[step % 4]++;
+        end
+        if (distance >= -2 && distance <= 2) begin
+          met[distance + 2]++;
+        end
+        expected = (fresh && distance >= 0) ? 16'h0060 : 16'h0020;
+        access(1'b0, ADDR_STATUS, 16'h0, value);
+        if (value != expected) begin
+          fail($sformatf("STATUS %h after a capture %0d cycles from a W1C of cpe_missed, cpe_fresh %0d before, expected %h",
+                         value, distance, fresh, expected));
+        end
+        expect_reg(ADDR_CPE_RE, 16'h6600);
+        write_reg(ADDR_STATUS, 16'h0040);
+      end
+      if (same_cycle[0] == 0 || same_cycle[1] == 0 || same_cycle[2] == 0 || same_cycle[3] == 0) begin
+        fail($sformatf("capture in the cycle of a W1C not met at every phase, cpe_fresh %0d", fresh));
+      end
+    end
+
+    $display("INFO captures -2, -1, 0, 1 and 2 core_clk cycles from the request: %0d, %0d, %0d, %0d and %0d of 80",
+             met[0], met[1], met[2], met[3], met[4]);
+    if (met[0] == 0 || met[1] == 0 || met[2] == 0 || met[3] == 0 || met[4] == 0) begin
+      fail("captures did not meet every cycle from 2 before a request to 2 after it");
+    end
+
+    // WRITES OF BIT 5
+    capture(16'h6800, 16'h6900);
+    write_reg(ADDR_STATUS, 16'h0020);
+    expect_reg(ADDR_STATUS, 16'h0020);
+    write_reg(ADDR_STATUS, 16'hffff);
+    expect_reg(ADDR_STATUS, 16'h0020);
+    expect_reg(ADDR_CPE_RE, 16'h6800);
+    write_reg(ADDR_STATUS, 16'h0020);
+    expect_reg(ADDR_STATUS, 16'h0000);
+
+    // RESETS WITH BOTH BITS SET
+    capture(16'h6a00, 16'h6b00);
+    capture(16'h6c00, 16'h6d00);
+    reset_register(4);
+    expect_reg(ADDR_STATUS, 16'h0060);
+    reset_core(4);
+    expect_reg(ADDR_STATUS, 16'h0001);
+    write_reg(ADDR_STATUS, 16'h0001);
+    capture(16'h6e00, 16'h6f00);
+    capture(16'h7e00, 16'h7f00);
+    expect_reg(ADDR_STATUS, 16'h0060);
 
     // BOTH RESETS TOGETHER
     fork
