@@ -69,9 +69,10 @@ set_input_delay {*}$core_edge -min 0.0 [get_ports core_rst_n]
 set_input_delay {*}$reg_edge -max 10.0 [get_ports reg_rst_n]
 set_input_delay {*}$reg_edge -min 0.0 [get_ports reg_rst_n]
 # The resets are asserted asynchronously and reach only the first two flops of
-# their reset synchronizers, and core_rst_n also the first flop of the BIST
-# select synchronizer. Their assertion must arrive within one period of their
-# own clock, and release is timed from the synchronizers on.
+# their reset synchronizers (core_rst_n has one in each clock, the reg_clk one
+# for the register port), and core_rst_n also the first flop of the BIST select
+# synchronizer. Their assertion must arrive within one period of their own
+# clock, and release is timed from the synchronizers on.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_max_delay $reg_period -ignore_clock_latency -from [get_ports reg_rst_n]
 # An asynchronous assertion has no hold relation to either clock.

@@ -170,10 +170,13 @@ Found while building
        abs(c0) reaches 8 and c0pow 64 (Q6.10 would saturate c0pow from a 15 dB fade). The
        shifts of c0, c0pow, U1, W, U and the output scale follow. W = c0/X stays Q7.9, so on
        the innermost points of 256-, 1024- and 4096-QAM it can still saturate once abs(c0)
-       passes 5.7, 2.8 and 1.4, and the specification bounds the flat gain step that the
-       modem's gain control must hold at those orders to 15, 9 and 3 dB
-     - cases fade12 (16-QAM, 12 dB, H held) and fade20 (QPSK, 20 dB, first solve falls back,
-       c0 near 7.8 after), model self-test of both fades
+       passes 5.7, 2.8 and 1.4, so the specification bounds the flat change since the last
+       acquisition to 15, 9 and 3 dB at those orders. A sudden step must also stay within
+       half a level spacing at the outer points (3.5 dB at 16-QAM down to 0.14 dB at
+       4096-QAM for a drop), because P1 decides with the previous symbol's c0
+     - cases fade12 (16-QAM, 12 dB, H held, decided right only because a boosted QPSK pilot
+       stands on every 4th tone) and fade20 (QPSK, 20 dB, first solve falls back, c0 near
+       7.8 after), model self-test of both fades
    * - S4
      - The plan's 31,000 cells do not hold: at three lanes the design synthesized to 56,000
        logic cells, because the reciprocal (two multipliers and a normalizer) and the

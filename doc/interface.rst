@@ -67,8 +67,9 @@ passes, so the FFT sees no back-pressure in steady state.
 Result stream
 -------------
 
-Each accepted symbol gives 256 beats in tone order, with TLAST on beat 255, at most one beat
-every two cycles (the output stage holds an output register and one skid register). The output
+Each accepted symbol gives 256 beats in tone order, with TLAST on beat 255, on average at
+most one beat every two cycles, and two in consecutive cycles after m_out_tready has been
+low (the output stage holds an output register and one skid register). The output
 buffer holds one symbol, so the demapper may hold m_out_tready low for up to about one
 symbol period without slowing the estimator. Beyond that P4 holds, the passes wait, and the
 intake stops accepting once both tone banks are full. No result is lost or repeated.
@@ -77,9 +78,10 @@ Register port
 -------------
 
 The master raises reg_req with reg_write, reg_addr and reg_wdata and holds them until
-reg_ack, a one-cycle pulse that carries reg_rdata. It drops reg_req after reg_ack and may
-raise it again in the next cycle. Every register lives in the core domain, so an access
-crosses the handshake and takes about 8 reg_clk cycles.
+reg_ack, a one-cycle pulse that carries reg_rdata (free with the acknowledge of a write).
+It drops reg_req after reg_ack and may raise it again in the next cycle. Every register
+lives in the core domain, so an access crosses the handshake and takes about 8 reg_clk
+cycles.
 
 ====== ============= ======== ==========================================================
 addr   name          access   bits
@@ -87,14 +89,17 @@ addr   name          access   bits
 0x00   CTRL          RW       [0] run. [1] apply: write 1 to copy SETTINGS into the
                               pending set (reads 0)
 0x01   SETTINGS      RW       [2:0] qam_bits (bits per axis, 0 is taken as 1 and 7 as 6),
-                              [6:4] forgetting shift f, [8] train
+                              [6:4] forgetting shift f, [8] train. Reads back as
+                              written, qam_bits 0 and 7 too
 0x02   ACTIVE        R        the settings in effect, as SETTINGS (qam_bits 0 and 7 read as
                               1 and 6)
 0x03   TONE_INDEX    RW       [7:0] tone of the next ENTRY write
 0x04   ENTRY         W        [12] pilot flag, [11:0] point index on the 4096 grid
+                              (reads 0)
 0x05   STATUS        R, W1C   [0] core_restarted, [1] entry_error, [2] solve_fallback,
                               [3] frame_error, [4] request_cut, [5] cpe_fresh (read
-                              only), [6] cpe_missed, [8] busy (read only)
+                              only), [6] cpe_missed, [8] busy (read only, 1 from the
+                              start of P1 to the end of P4)
 0x06   FRAME_ERRORS  R, W     dropped symbols, saturating at 65535; a write clears it
 0x07   SYMBOLS       R, W     symbols written to the output buffer, wrapping; a write
                               clears it
@@ -149,9 +154,14 @@ the clearing write sets the bit again.
   table and the counters are back at their reset values.
 - request_cut is kept on the register side. It is set when a request already passed to the
   core met a core reset and was ended by the register side. Such a request was carried out
-  once or not at all. A request raised while the core is in reset waits instead.
+  before the reset or not at all. The register side passes a request to the core one
+  reg_clk edge after an edge at which it sampled both reg_req and a ready core (core_rst_n
+  high and the initialization pass over). A request first sampled after core_rst_n fell
+  therefore waits instead, and when core_rst_n falls within about a nanosecond of that
+  edge either outcome can occur.
 - core_restarted is set on every end of a core initialization pass, including the first one
-  after both resets. A register reset alone does not set it.
+  after both resets. A pass that ends while reg_rst_n is low sets it once the register
+  reset has been released. A register reset alone does not set it.
 - solve_fallback is set when a solve found a pivot below its threshold or abs(J0) below 1/8
   and returned J = (0, 1, 0).
 - cpe_fresh and cpe_missed follow the common phase error captures and the CPE_RE reads
@@ -212,10 +222,21 @@ run cleared mid-symbol                            the symbol completes, then the
 W1C and a status event in one cycle               the bit stays set
 counter write and a count event in one cycle      the counter reads 1 (the event counts)
 bist_en while core_rst_n is released              ignored, traffic unaffected
-core reset during a register request              ended with reg_ack (rdata 0), request_cut set,
-                                                  executed at most once
+core reset during a register request              if its acknowledge reached the register side
+                                                  first, it completes with its data. If it
+                                                  had been passed to the core and no
+                                                  acknowledge came, it ends with reg_ack
+                                                  (rdata 0x0000) and request_cut set, and was
+                                                  carried out before the reset or not at all.
+                                                  If it had not yet been passed to the core,
+                                                  it waits like a request raised in the reset
 request raised while the core is in reset or      waits, and is served once the initialization
 initializing                                      pass has ended
+initialization pass ending while reg_rst_n is     core_restarted is set once reg_rst_n has
+low                                               been released
+W1C of core_restarted raised in a core reset or   waits, and then clears the bit that the end
+initialization pass                               of the pass has just set, so a host that
+                                                  must see the restart reads STATUS first
 register reset during a request                   the register side forgets it; the core drops
                                                   it if it has not acted, else completes it
                                                   once, and no acknowledge reaches the new port
@@ -229,14 +250,14 @@ capture between the CPE_RE and CPE_IM reads       the pair comes from the earlie
 CPE_IM read with no CPE_RE read since reset       0x0000
 core reset between the CPE_RE and CPE_IM reads    CPE_IM returns 0x0000 and CPE_RE 0x4000,
                                                   core_restarted is set
-core reset during a CPE_RE read                   if the core carried the read out before
-                                                  the reset, it completes with its data. If
-                                                  the request had reached the core and was
-                                                  not carried out, it ends with reg_ack
-                                                  (rdata 0x0000) and request_cut set. If
-                                                  the request rose after core_ready fell,
-                                                  it waits for the initialization pass and
-                                                  returns 0x4000
+core reset during a CPE_RE read                   as for every register request: if its
+                                                  acknowledge reached the register side first,
+                                                  it completes with its data. If it had been
+                                                  passed to the core and no acknowledge came,
+                                                  it ends with reg_ack (rdata 0x0000) and
+                                                  request_cut set. If it had not yet been
+                                                  passed to the core, it waits for the
+                                                  initialization pass and returns 0x4000
 register reset during a CPE_RE read               the core may still carry the read out and
                                                   reload CPE_IM, so the host starts the pair
                                                   again with a CPE_RE read
@@ -287,11 +308,13 @@ SRAM BIST
 
 BIST runs while core_rst_n is asserted. bist_sel picks a macro: 0 and 1 the tone banks,
 2 and 3 the channel banks, 4 the decision bank, 5 the output buffer (6 and 7 select none).
-bist_men, bist_wen, bist_ren, bist_addr and bist_wdata drive that macro's BIST port, with the
-16 and 32-bit macros taking the low bits. A read issued in cycle t appears on bist_rdata in
-cycle t + 6 (input register, two cycles level with the reset synchronizer, macro, capture
-register, output register). The macro's enable is held low for a cycle on each side of a
-change of selection.
+bist_en low selects no macro, as bist_sel 6 and 7 do. bist_men, bist_wen, bist_ren,
+bist_addr and bist_wdata drive the selected macro's BIST port, with the 16 and 32-bit
+macros taking the low bits, and bist_rdata reads 0 above the macro's width. A read issued
+in cycle t appears on bist_rdata in cycle t + 6 (input register, two cycles level with the
+reset synchronizer, macro, capture register, output register). The accesses of the first
+two cycles after a change of bist_sel or bist_en are not carried out, and the one in the
+last cycle before it is.
 
 core_rst_n reaches the BIST selects through a two-flop synchronizer, and each access waits
 two cycles for it. An access sampled at a core_clk edge is carried out if core_rst_n is low

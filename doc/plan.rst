@@ -168,8 +168,8 @@ Solve
 ~~~~~
 
 ``pnce_solver`` normalizes G and b by a common shift s = max(0, bitlength(M) - 14), where M
-is the largest magnitude among the G entries and half the b entries, so Gn = nar(G, s) and
-bn = nar(b, s + 1) share one scale. It then runs LDL^H on lane 0 and the reciprocal:
+is the largest absolute value of a real or imaginary part among the G entries and half the
+b entries, so Gn = nar(G, s) and bn = nar(b, s + 1) share one scale. It then runs LDL^H on lane 0 and the reciprocal:
 
 1. D1 = Gn11. L21 = nar(rmul(x, conj(Gn12)), 32 - n) and L31 likewise from Gn13, with (x, n) = recip(D1).
 2. D2 = sat(Gn22 - nar(Re(cmul(L21, Gn12)), 14)).
@@ -187,13 +187,23 @@ means that the symbol gives no usable solution. The solve then returns J = (0, 1
 c0 = 1 (J0 = 16384, c0 = 4096, c0pow = 512), and sets the sticky status bit solve_fallback.
 
 c0 is Q4.12 and c0pow Q7.9 because abs(c0) reaches 8 and c0pow 64 at this threshold. Every
-J0 above it gives c0 and c0pow below saturation, so c0 alone takes up a flat fade of up to
-18 dB against the channel bank.
+J0 above it gives c0 and c0pow below saturation, so c0 covers a flat gain change of up to
+18 dB since the channel was last acquired with train = 1. H does not follow a flat change,
+because J0 takes it up (Passes), so that bound holds for the whole change since the
+acquisition. W = c0/X stays Q7.9 and saturates on the innermost points of 256-, 1024- and
+4096-QAM once abs(c0) passes 5.7, 2.8 and 1.4, which limits the change at those orders to
+15, 9 and 3 dB.
 
-W = c0/X stays Q7.9, so on the innermost points of 256-, 1024- and 4096-QAM it saturates
-once abs(c0) passes 5.7, 2.8 and 1.4. At those orders the modem's gain control must
-therefore keep a flat gain step against the channel bank within 15, 9 and 3 dB, until H has
-followed it at 2^-f a symbol. Lower orders are bound only by the fallback threshold.
+A sudden flat step is a tighter limit. P1 equalizes with the previous symbol's c0 and
+decides the data tones before S1, so a step that moves the outer points by more than half
+a level spacing gives wrong decisions, S1 fits J0 to them, and only the pilots pull it
+back. For a drop that is about 3.5, 1.3, 0.6, 0.3 and 0.14 dB at 16-, 64-, 256-, 1024- and
+4096-QAM. In the reference model at 30 dB SNR, with a pilot on every 8th tone, a 6 dB drop
+at 16-QAM leaves 338 of the 1,344 data decisions of the next four symbols wrong, and a
+3 dB drop at 256-QAM 1,185 of 1,344. With a pilot on every 4th tone, a 2 dB drop at
+4096-QAM leaves 1,128 of 1,152 wrong. The modem's gain control must therefore keep flat
+steps within half a level spacing at the outer points, or the host acquires the channel
+again.
 
 While the training setting is applied, both solves return the fallback's words for
 J = (0, 1, 0) and c0 = 1 without solving. With f = 0 and every tone a pilot, the channel
@@ -331,11 +341,22 @@ two-flop release and the handshake levels.
 - A core reset does not clear the SRAMs. Two cycles after the release, once the BIST
   selects have dropped, the sequencer runs a 256-cycle initialization pass (H = 1 and invpow = 1 in both channel banks, every decision entry 0), and
   s_tone_tready stays low until it ends. The settings and the pilot table are back at their
-  reset values, and the register side sets STATUS.core_restarted when the pass ends.
+  reset values. The end of the pass sets a restart flag in the core, which stays set until
+  the register side has recorded it in STATUS.core_restarted and returned a taken level
+  through a synchronizer. A pass that ends during a register reset is therefore reported
+  once that reset is released.
 - A register reset clears the register side alone. The core keeps its settings.
+- The register side learns of a core reset from a reset synchronizer of core_rst_n in
+  reg_clk, whose output falls at once, and of the end of the initialization pass from
+  core_ready through a two-flop synchronizer. One flop samples the two together
+  (``ready_q``), and the port sequence decides on that flop alone, so a reset close to a
+  reg_clk edge starts or cuts a request in every register alike. A request first sampled
+  after core_rst_n fell therefore waits, as does one raised in the initialization pass.
 - A register request already passed to the core when a core reset arrives is ended by the
-  register side with reg_ack and STATUS.request_cut, and is carried out at most once. A
-  request raised while the core is in reset or initializing waits until it is ready.
+  register side with reg_ack and STATUS.request_cut. The core samples the request level on
+  core_clk before the register file's gate, which runs through the initialization pass, so
+  a level that the register side has dropped is never taken after the pass, and the request
+  is carried out before the reset or not at all.
 
 Floorplan
 ---------
@@ -602,120 +623,17 @@ TopMetal2 is left to the chip. Static drop is held to 3% on each rail at the wor
 power, fed where the chip's TopMetal2 straps will cross the TopMetal1 pins, on an assumed
 150 um pitch that the integration notes state.
 
-ECO 2: capture status bits
---------------------------
+Capture status bits
+-------------------
 
-Release 2.1 adds STATUS.cpe_fresh and STATUS.cpe_missed (interface specification, Status
-and Common phase error) to release 2.0's layout in metal only, so that wafers held before
-the metal layers can still take it. The RTL change is ``eco/rtl.patch``: two flops in the
-register file's status block, on the same clock, reset and scan as the other STATUS bits,
-and two more terms in the STATUS read.
+STATUS.cpe_fresh and STATUS.cpe_missed (interface specification, Status and Common phase
+error) are two flops in the register file's status block, on the register file's gated
+clock (``u_regs_gate``), with the core reset and scan of the other STATUS bits:
 
 .. code-block:: text
 
    cpe_fresh  <= capture | (cpe_fresh & ~cpe_read)
    cpe_missed <= (capture & cpe_fresh & ~cpe_read) | (cpe_missed & ~(status_write & wdata[6]))
-   read[5]    <= (addr == STATUS) ? cpe_fresh  : read[5] of release 2.0
-   read[6]    <= (addr == STATUS) ? cpe_missed : read[6] of release 2.0
 
-capture is s2_done and cpe_read is the register file's CPE_RE read decode. Both bits are on
-the register file's gated clock (``u_regs_gate``), which stops during the initialization
-pass, so capture and cpe_read need no !initializing term. Release 2.0 reads 0 in STATUS bits
-5 and 6, so each read term is a 2-to-1 multiplexer on the existing read bit.
-
-Logic in spare gates
-~~~~~~~~~~~~~~~~~~~~
-
-The patch is written by hand from the function above, in the cells that every spare group
-holds, and checked against the resynthesized RTL by sign-off's equivalence check. The tap
-nets come from release 2.0's final netlist, in their existing polarity:
-
-====================== ============================================================ ===========
-tap                    found                                                        polarity
-====================== ============================================================ ===========
-capture_n              the input of the capture gate's enable NAND that is not on   low active
-                       the core reset tree (``u_capture_gate``)
-cpe_read_n             by function: the net equal to not(req and not write and      low active
-                       addr = 0x09) over the handshake's request registers
-status_write_n         by function: not(req and write and addr = 0x05)              low active
-status_select          by function: addr = 0x05                                     high active
-wdata_6                Q of ``u_handshake.core_wdata[6]``                           high active
-read_5, read_6         D of ``u_regs.core_rdata[5]`` and ``[6]``                    high active
-====================== ============================================================ ===========
-
-.. code-block:: text
-
-   fresh_hold_n  = NAND(cpe_fresh, cpe_read_n)             cpe_fresh and no read
-   fresh_next    = NAND(capture_n, fresh_hold_n)           D of cpe_fresh
-   missed_set    = NOR(capture_n, fresh_hold_n)            capture replaces an unread one
-   written       = NOR(status_write_n, cpe_missed_n)       STATUS write while set
-   cleared_n     = NAND(written, wdata_6)
-   keep_n        = NAND(cpe_missed, cleared_n)
-   missed_next   = MUX(S = keep_n, A0 = cpe_missed, A1 = missed_set)
-   rdata_5       = MUX(S = status_select, A0 = read_5, A1 = cpe_fresh)
-   rdata_6       = NAND(NOT read_6, NAND(status_select, cpe_missed))
-
-missed_next takes cpe_missed when keep_n is 0, because keep_n = 0 means cpe_missed = 1 and
-no clearing write. That saves the OR gate that the spare groups do not hold. The capture
-term is taken behind the enable NAND, not from the gate enable itself, because the enable
-carries the core reset: the reset port's timing exception (set_max_delay of one core
-period through the synchronizer's clear arc) would then reach the new flops' D pins, and
-the first placed trial missed it by 0.72 ns at the slow corner.
-
-Spares, clock, reset and chain
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The ECO stage (``eco/patch.tcl``) takes each cell from the nearest group that still has a
-free one of its kind, measured from the register file's status flops, from the two new
-flops, or from the read data flops. A spare output pin was left open through routing, and
-release 2.0's router ran Metal2 over some of them. A spare is passed over if no Metal2
-track across an output pin that the patch uses keeps 0.3 um free of other nets' metal,
-since the router can then reach the pin only on Metal1, across the rails. Both flops of
-the group beside the status bits (``spare_band_0``) are covered this way by one Metal2
-wire, so the flops come from ``spare_west_0``, 190 um away, and the logic follows them.
-Two more spares of ``spare_band_0`` passed that test but could not be reached in trial
-routes, one output only across the VDD rail on Metal1 and one input only within Metal2
-spacing of the tie net that stays. ``eco/spares_avoided.txt`` lists them with that reason,
-and the stage skips them.
-
-Each flop's clock is the nearest leaf below ``u_regs_gate`` with a free load under the
-kit's fanout limit of 8, its RESET_B the nearest net of the synchronized core reset's
-buffer tree with a free load, and its SCE the nearest net of the scan_en tree with a free
-load. The two flops go into the core_clk chain link nearest to them, between a flop whose
-Q drives the next flop's SCD directly and that flop, cpe_fresh first. The chain grows by
-two.
-
-Routing and masks
-~~~~~~~~~~~~~~~~~
-
-No cell is added, removed, moved or resized, and fill stays. Only Metal1, Via1, Metal2,
-Via2 and Metal3 may change.
-
-- A net that loses a pin (the tie nets, the read bits' old D nets, the chain link's net)
-  keeps every path but those that served only that pin. The cut paths were all on Metal1
-  to Metal3. The read bits' old D nets had no other load, so their whole wire goes and they
-  are routed again from their drivers to the new multiplexer and inverter.
-- A net that gains a pin keeps every path that it has, and a branch from one of its own
-  Metal1 to Metal3 shapes to the new pin is added.
-- New nets are routed whole on Metal1 to Metal3.
-
-The branches are routed in a scratch copy of the design read from DEF (``eco/route.tcl``):
-every other net within 40 um is turned into special wiring so the router keeps off it and
-leaves it alone, cells away from the window are left out, and a touched net routes to a
-pin of its own whose shapes are its existing metal on Metal1 to Metal3. The router's wires
-for these nets are then written into the database after the existing paths
-(``eco/splice.tcl``). Each pin of a patched net must meet a node of its wire, or the
-stage fails.
-
-Timing of the new paths
-~~~~~~~~~~~~~~~~~~~~~~~
-
-Every new path lies inside core_clk and ends at the new flops, at the read register
-(``u_regs.core_rdata``) or at the next flop of the chain. The read paths start at the
-handshake's request registers, and the capture paths at the solver's done flag and the
-sequencer's pass copy and initialization state, which reached the capture gate's enable in
-release 2.0. Those paths had more than 3 ns of slack at the slow corner there, so the few
-hundred um of new Metal2 and Metal3 wire are expected to cost well under that. The chain
-link (``u_regs.u_handshake.hold_rdata[10]`` to the new flops to ``hold_rdata[11]``) and the
-new flops' inputs are the shortest paths and are judged for hold at the fast corner. A hold
-miss would be mended with spare buffers or inverter pairs, since no cell can be added.
+capture is s2_done and cpe_read the register file's CPE_RE read decode. The gate stops
+during the initialization pass, so neither needs an !initializing term.

@@ -157,20 +157,28 @@ module pnce
   logic signed [15:0] j0_re;
   logic signed [15:0] j0_im;
 
-  // The register side must see core_ready fall at once, so that a request sampled
-  // after a core reset has begun waits instead of being passed to the core and cut.
-  // Only the rise goes through the two flops. test_mode keeps the scan flop
-  // core_ready off their resets.
-  logic ready_sync_rst_n;
+  // The register side sees a core reset at once through its own reset synchronizer of
+  // core_rst_n, so that a request sampled after the reset has begun waits instead of
+  // being passed to the core and cut. core_ready itself takes the two flops, which
+  // only matters for its rise at the end of the initialization pass.
+  logic ready_synced;
+  logic core_rst_reg_n;
 
-  assign ready_sync_rst_n = reg_rst_sync_n & (core_ready | test_mode);
-
-  pnce_reset_sync u_ready_sync (
-    .clk      (reg_clk),
-    .rst_n_in (ready_sync_rst_n),
-    .test_mode(test_mode),
-    .rst_n_out(core_ready_sync)
+  pnce_sync u_ready_sync (
+    .clk  (reg_clk),
+    .rst_n(reg_rst_sync_n),
+    .d    (core_ready),
+    .q    (ready_synced)
   );
+
+  pnce_reset_sync u_core_reset_reg (
+    .clk      (reg_clk),
+    .rst_n_in (core_rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(core_rst_reg_n)
+  );
+
+  assign core_ready_sync = ready_synced & core_rst_reg_n;
 
   pnce_regs u_regs (
     .reg_clk        (reg_clk),

@@ -12,7 +12,7 @@ module pnce_regs
   input  logic [15:0] reg_wdata,
   output logic        reg_ack,
   output logic [15:0] reg_rdata,
-  input  logic        core_ready_sync,    // core_ready into reg_clk, falling at once
+  input  logic        core_ready_sync,    // core_ready into reg_clk, low at once in a core reset
   // CORE
   input  logic        core_clk,           // stopped during the initialization pass
   input  logic        core_free_clk,      // core_clk ungated, for the gates below
@@ -43,6 +43,7 @@ module pnce_regs
 
   port_state_t port_state;
   logic        req_q;
+  logic        ready_q;
   logic        write_q;
   logic [5:0]  addr_q;
   logic [15:0] wdata_q;
@@ -127,10 +128,20 @@ module pnce_regs
   end
 
   // PORT SEQUENCE
-  // A request waits while core_ready_sync is low. One already raised to the core is cut
-  // when core_ready_sync falls, because its acknowledge may have been lost in the reset.
-  assign req_start = (port_state == PORT_IDLE) & req_q & core_ready_sync & hs_idle;
-  assign req_abort = (port_state == PORT_BUSY) & ~req_done & ~core_ready_sync;
+  // core_ready_sync falls asynchronously, so ready_q alone samples it. Read directly, a
+  // fall near an edge could start or cut a request in some flops and not in others.
+  // A request waits while ready_q is low, and one already raised to the core is cut when
+  // it falls, because its acknowledge may have been lost in the reset.
+  always_ff @(posedge reg_clk or negedge reg_rst_n) begin
+    if (!reg_rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= core_ready_sync;
+    end
+  end
+
+  assign req_start = (port_state == PORT_IDLE) & req_q & ready_q & hs_idle;
+  assign req_abort = (port_state == PORT_BUSY) & ~req_done & ~ready_q;
   assign status_clear = (port_state == PORT_BUSY) & req_done & write_q & (addr_q == ADDR_STATUS);
 
   always_comb begin

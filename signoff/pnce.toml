@@ -56,6 +56,16 @@ from = ["core_ready"]
 reason = "core ready level (initialization done) into reg_clk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.restart_flag"]
+reason = "core restart flag (an initialization pass has ended) into reg_clk, held until its taken level returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.restart_taken"]
+reason = "register side's taken level for the restart flag into core_clk"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regs.u_handshake.hold_write", "u_regs.u_handshake.hold_addr", "u_regs.u_handshake.hold_wdata"]
 reason = "request held stable from reg_req until the acknowledge, copied on the synchronized request edge"
@@ -69,7 +79,7 @@ reason = "read data held in the core until the next request, copied on the synch
 scheme = "reset"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
-reason = "asserted asynchronously, released through the two-flop reset synchronizers; core_rst_n also enters the BIST select synchronizer as data"
+reason = "asserted asynchronously, released through the two-flop reset synchronizers (core_rst_n has one in each clock, the reg_clk one telling the register port that the core is in reset); core_rst_n also enters the BIST select synchronizer as data"
 
 # SCAN
 [[inserted]]

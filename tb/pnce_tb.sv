@@ -120,6 +120,7 @@ module pnce_tb;
   int mismatches = 0;
   longint core_release_cycle = 0;
   bit core_ready_seen = 0;
+  realtime core_ready_time = 0.0;            // s_tone_tready rose after the last core reset
   bit release_in_test_mode = 0;
   bit release_count_shown = 0;
 
@@ -363,6 +364,7 @@ module pnce_tb;
       end
     end else if (!core_ready_seen && s_tone_tready === 1'b1) begin
       core_ready_seen = 1;
+      core_ready_time = $realtime;
       if (monitor_on && release_in_test_mode && core_cycle - core_release_cycle < INIT_CYCLES)
         fail($sformatf("s_tone_tready rose %0d cycles after a test-mode core reset, before the %0d-cycle initialization pass ended",
                        core_cycle - core_release_cycle, INIT_CYCLES));
@@ -1502,7 +1504,7 @@ module pnce_tb;
         first_access("register reset in traffic", 0, 1);
         reg_expect(ADDR_SETTINGS, SETTINGS_MASK, case_settings(0), "SETTINGS after register reset");
         reg_expect(ADDR_CTRL, 16'h0001, 16'h0001, "CTRL.run after register reset");
-        reg_expect(ADDR_STATUS, 16'h0012, 16'h0000, "STATUS after register reset");
+        reg_expect(ADDR_STATUS, 16'h0013, 16'h0000, "STATUS after register reset");
         cpe_status_expect(1, 1, "register reset in traffic");
       end
     join
@@ -1734,6 +1736,242 @@ module pnce_tb;
       cpe_read_both_resets(cycles);
   endtask
 
+  // REQUESTS BESIDE A CORE RESET
+
+  // Raises a request at once. The caller holds reg_lock.
+  task automatic raise_request(input bit write, input logic [5:0] addr, input logic [15:0] wdata);
+    check_ack_count($sformatf("before access to 0x%02h", addr));
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = addr;
+    reg_wdata = write ? wdata : 16'($urandom);
+  endtask
+
+  task automatic await_ack(output logic [15:0] rdata, output bit acked, output realtime ack_time);
+    int cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (reg_ack !== 1'b1 && cycles < REG_TIMEOUT);
+    acked = reg_ack === 1'b1;
+    rdata = reg_rdata;
+    ack_time = $realtime;
+    reg_req = 1'b0;
+    reg_write = 1'(($urandom));
+    reg_addr = 6'($urandom);
+    reg_wdata = 16'($urandom);
+    if (acked)
+      reg_acks_taken++;
+    else
+      fail($sformatf("no reg_ack within %0d reg_clk cycles, request beside a core reset", REG_TIMEOUT));
+  endtask
+
+  // Asserts core_rst_n at once and releases it at the first falling edge of core_clk after
+  // the minimum length.
+  task automatic core_reset_now();
+    core_rst_n = 1'b0;
+    #(MIN_RESET_CYCLES * core_period_ns);
+    @(negedge core_clk);
+    core_rst_n = 1'b1;
+  endtask
+
+  int writes_served = 0;
+  int writes_cut = 0;
+  int writes_held = 0;
+
+  // Write raised request_ns after a rising edge of reg_clk, with core_rst_n asserted reset_ns
+  // after it. A write acknowledged after the initialization pass must be in effect, and one
+  // ended before the pass must not be.
+
+  task automatic core_reset_in_write(input real request_ns, input real reset_ns, input bit to_ctrl);
+    logic [5:0] addr = to_ctrl ? ADDR_CTRL : ADDR_TONE_INDEX;
+    logic [15:0] data = to_ctrl ? 16'h0001 : 16'h0042;
+    string name = to_ctrl ? string'("CTRL") : string'("TONE_INDEX");
+    string where = $sformatf("core reset %0.3f ns after a write of %s raised %0.3f ns after a reg_clk edge",
+                             reset_ns, name, request_ns);
+    logic [15:0] unused;
+    logic [15:0] status;
+    logic [15:0] value;
+    bit acked;
+    realtime ack_time;
+    realtime reset_time;
+
+    reg_wr(ADDR_STATUS, 16'h001f);
+    reg_lock.get(1);
+    @(posedge reg_clk);
+    #(request_ns);
+    raise_request(1'b1, addr, data);
+    fork
+      await_ack(unused, acked, ack_time);
+      begin
+        #(reset_ns);
+        reset_time = $realtime;
+        core_reset_now();
+      end
+    join
+    reg_lock.put(1);
+    wait_core_ready();
+
+    reg_rd(ADDR_STATUS, status);
+    reg_rd(addr, value);
+    check(status[STATUS_CORE_RESTARTED], $sformatf("%s: STATUS 0x%04h without core_restarted", where, status));
+    if (acked && ack_time < reset_time) begin
+      writes_served++;
+      check(!status[STATUS_REQUEST_CUT], $sformatf("%s: acknowledged before the reset, but STATUS 0x%04h has request_cut", where, status));
+      check(value === 16'h0000, $sformatf("%s: acknowledged before the reset, but %s reads 0x%04h after the initialization pass",
+                                          where, name, value));
+    end else if (acked && ack_time < core_ready_time) begin
+      writes_cut++;
+      check(value === 16'h0000, $sformatf("%s: write ended by the reset (STATUS 0x%04h) is in effect after the initialization pass, %s reads 0x%04h",
+                                          where, status, name, value));
+    end else if (acked) begin
+      writes_held++;
+      check(!status[STATUS_REQUEST_CUT], $sformatf("%s: write served after the initialization pass, but STATUS 0x%04h has request_cut",
+                                                   where, status));
+      check(value === data, $sformatf("%s: write served after the initialization pass, but %s reads 0x%04h", where, name, value));
+    end
+    if (to_ctrl)
+      reg_wr(ADDR_CTRL, 16'h0000);
+  endtask
+
+  // Request raised request_ns after a rising edge of reg_clk, once core_rst_n has fallen
+  // reset_ns after that edge. It must wait for the initialization pass.
+  task automatic request_in_core_reset(input real reset_ns, input real request_ns, input bit write);
+    logic [5:0] addr = write ? ADDR_TONE_INDEX : ADDR_CONFIG;
+    logic [15:0] data = 16'h00a7;
+    string where = $sformatf("%s raised %0.3f ns after a reg_clk edge, core reset at %0.3f ns",
+                             write ? string'("write of TONE_INDEX") : string'("read of CONFIG"), request_ns, reset_ns);
+    logic [15:0] value;
+    logic [15:0] status;
+    bit acked;
+    realtime request_time;
+    realtime ack_time;
+
+    reg_wr(ADDR_STATUS, 16'h001f);
+    reg_lock.get(1);
+    @(posedge reg_clk);
+    fork
+      begin
+        #(reset_ns);
+        core_reset_now();
+      end
+      begin
+        #(request_ns);
+        request_time = $realtime;
+        raise_request(write, addr, data);
+        await_ack(value, acked, ack_time);
+      end
+    join
+    reg_lock.put(1);
+    wait_core_ready();
+
+    if (acked && ack_time < core_ready_time)
+      fail($sformatf("%s: reg_ack %0.1f ns after reg_req, before the initialization pass ended (rdata 0x%04h)",
+                     where, ack_time - request_time, value));
+    else if (acked && !write)
+      check(value === CONFIG_VALUE, $sformatf("%s: reads 0x%04h, expected 0x%04h", where, value, CONFIG_VALUE));
+    reg_rd(ADDR_STATUS, status);
+    check((status & 16'h01ff) == 16'h0001,
+          $sformatf("%s: STATUS 0x%04h after the initialization pass, expected core_restarted alone", where, status));
+    if (write)
+      reg_expect(ADDR_TONE_INDEX, 16'hffff, data, {where, ": TONE_INDEX"});
+  endtask
+
+  // An initialization pass that ends while reg_rst_n is low must still set core_restarted.
+  // With together set both resets fall at once, else reg_rst_n falls lead_ns before the pass
+  // ends. reg_rst_n is released hold_ns after s_tone_tready rises.
+  task automatic restart_in_register_reset(input bit together, input real lead_ns, input real hold_ns);
+    string where = together ? $sformatf("both resets, reg_rst_n released %0.0f ns after the initialization pass", hold_ns)
+                            : $sformatf("register reset from %0.0f ns before the end of an initialization pass to %0.0f ns after it",
+                                        lead_ns, hold_ns);
+    logic [15:0] status;
+    bit acked;
+    realtime fall_time;
+
+    reg_wr(ADDR_STATUS, 16'h001f);
+    reg_lock.get(1);
+    if (together) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      core_cycles(MIN_RESET_CYCLES);
+      core_rst_n = 1'b1;
+    end else begin
+      longint fall_cycle;
+      assert_core_reset(MIN_RESET_CYCLES);
+      fall_cycle = core_cycle + READY_EDGE - longint'(lead_ns / core_period_ns);
+      while (core_cycle < fall_cycle)
+        @(negedge core_clk);
+      reg_rst_n = 1'b0;
+      fall_time = $realtime;
+    end
+    wait_core_ready();
+    if (!together && (core_ready_time - fall_time < lead_ns - 2.0 * core_period_ns || core_ready_time - fall_time > lead_ns + 2.0 * core_period_ns))
+      fail($sformatf("%s: reg_rst_n fell %0.1f ns before s_tone_tready rose", where, core_ready_time - fall_time));
+    #(hold_ns);
+    @(negedge reg_clk);
+    reg_rst_n = 1'b1;
+
+    reg_transfer_locked(1'b0, ADDR_STATUS, 16'h0, status, acked, 0);
+    reg_lock.put(1);
+    check((status & 16'h01ff) == 16'h0001, $sformatf("%s: STATUS 0x%04h, expected core_restarted alone", where, status));
+  endtask
+
+  task automatic request_reset_races();
+    real write_offsets [6] = '{0.7, 20.4, 21.1, 40.0, 60.0, 60.7};
+    logic [15:0] status;
+    bit acked;
+
+    // Initialization pass ending in a register reset
+    restart_in_register_reset(1, 0.0, 1000.0 + $urandom_range(2000));
+    restart_in_register_reset(0, 300.0, 1000.0 + $urandom_range(2000));
+    restart_in_register_reset(0, 20.0 + $urandom_range(1500), 1000.0 + $urandom_range(2000));
+
+    // Register reset alone with the core running
+    reg_wr(ADDR_STATUS, 16'h001f);
+    reg_lock.get(1);
+    assert_reg_reset(MIN_RESET_CYCLES);
+    reg_transfer_locked(1'b0, ADDR_STATUS, 16'h0, status, acked, 0);
+    reg_lock.put(1);
+    check((status & 16'h01ff) == 16'h0000, $sformatf("register reset alone with the core running: STATUS 0x%04h, expected 0x0000", status));
+
+    // Core reset in a write, mostly just after the edges at which a request passes to the
+    // core. Every request and reset below is placed 1 ps off the 0.1 ns grid, so that it
+    // never shares a time step with a clock edge, where the order would be a race.
+    writes_served = 0;
+    writes_cut = 0;
+    writes_held = 0;
+    foreach (write_offsets[i]) begin
+      core_reset_in_write(0.001, write_offsets[i], 0);
+      core_reset_in_write(0.001, write_offsets[i], 1);
+    end
+    for (int trial = 0; trial < 6; trial++) begin
+      real request_ns = $urandom_range(99) / 10.0 + 0.001;
+      real reset_ns;
+      if (trial < 4) begin
+        real after_edge = 20.0 * $urandom_range(3) + $urandom_range(11) / 10.0 + 0.001;
+        if (after_edge <= request_ns)
+          after_edge += 20.0;
+        reset_ns = after_edge - request_ns;
+      end else begin
+        reset_ns = $urandom_range(1400) / 10.0;
+      end
+      core_reset_in_write(request_ns, reset_ns, trial[0]);
+    end
+    $display("core reset in a write: %0d served before it, %0d ended by it, %0d held for the initialization pass",
+             writes_served, writes_cut, writes_held);
+    check(writes_cut > 0 && writes_held > 0, "core resets in a write did not both end one and hold one");
+
+    // Request raised in the reg_clk cycle in which the core reset fell
+    request_in_core_reset(0.101, 0.501, 0);
+    request_in_core_reset(9.001, 9.901, 1);
+    for (int trial = 0; trial < 4; trial++) begin
+      int reset_tenths = $urandom_range(90, 1);
+      int request_tenths = $urandom_range(99, reset_tenths + 1);
+      request_in_core_reset(reset_tenths / 10.0 + 0.001, request_tenths / 10.0 + 0.001, trial[0]);
+    end
+  endtask
+
   // R2 R3 R7
   task automatic test_resets();
     int transfer_cycles;
@@ -1797,6 +2035,9 @@ module pnce_tb;
       core_reset_during_transfer(offset, 0);
       core_reset_during_transfer(offset, 1);
     end
+
+    // Requests beside a core reset, and a pass ending in a register reset
+    request_reset_races();
 
     // Both resets in traffic, then replay
     assert_core_reset(MIN_RESET_CYCLES);

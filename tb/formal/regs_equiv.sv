@@ -1,4 +1,4 @@
-// Release 1.2 register file and handshake beside the gated ones, on the same clocks and inputs.
+// Release 1.2 register file and handshake, with the later functional changes, beside the gated ones.
 module regs_equiv
   import pnce_pkg::*;
 (
@@ -54,6 +54,7 @@ module regs_equiv
     .reg_rdata      (release_rdata),
     .core_ready_sync(core_ready_sync),
     .core_clk       (regs_clk),
+    .core_free_clk  (core_clk),
     .core_rst_n     (core_rst_n),
     .core_ready     (core_ready),
     .run            (release_run),
@@ -161,6 +162,11 @@ module regs_equiv
     assert (u_release.u_handshake.hold_write == u_gated.u_handshake.hold_write);
     assert (u_release.u_handshake.hold_addr == u_gated.u_handshake.hold_addr);
     assert (u_release.u_handshake.hold_wdata == u_gated.u_handshake.hold_wdata);
+    assert ({u_release.ready_before, u_release.restart_flag} == {u_gated.ready_before, u_gated.restart_flag});
+    assert ({u_release.restart_seen, u_release.restart_taken, u_release.restart_taken_seen} ==
+            {u_gated.restart_seen, u_gated.restart_taken, u_gated.restart_taken_seen});
+    assert ({u_release.cpe_fresh_bit, u_release.cpe_missed_bit} == {u_gated.cpe_fresh_bit, u_gated.cpe_missed_bit});
+    assert (u_release.ready_q == u_gated.ready_q);
   end
 
 endmodule

@@ -3,7 +3,6 @@
 set -euo pipefail
 cd "$(dirname "$0")"
 build=$(cd ../.. && pwd)/build/formal
-mkdir -p "$build/release"
 
 faults=0
 if [ "${1:-}" = "--faults" ]; then
@@ -19,9 +18,22 @@ if ! git cat-file -e "$release:rtl/pnce.sv" 2>/dev/null; then
   echo "FAIL: commit $release is not in this clone, so release 1.2's RTL cannot be read"
   exit 1
 fi
-git show "$release:rtl/pnce_handshake.sv" | sed 's/^module pnce_handshake/module release_pnce_handshake/' > "$build/release/release_pnce_handshake.sv"
-git show "$release:rtl/pnce_regs.sv" | sed 's/^module pnce_regs/module release_pnce_regs/; s/^  pnce_handshake u_handshake/  release_pnce_handshake u_handshake/' \
-  > "$build/release/release_pnce_regs.sv"
+rm -rf "$build/release"
+mkdir -p "$build/release/rtl"
+git show "$release:rtl/pnce_handshake.sv" > "$build/release/rtl/pnce_handshake.sv"
+git show "$release:rtl/pnce_regs.sv" > "$build/release/rtl/pnce_regs.sv"
+
+# The register file and handshake take the functional changes made since release 1.2
+# (ECO 2's capture status bits, the request level on the free clock, the sampled ready
+# level and the restart flag), so that the proof compares the revision B gates alone.
+if ! patch -p1 -F0 --batch --no-backup-if-mismatch -d "$build/release" < reference.patch > "$build/release/patch.log" 2>&1; then
+  cat "$build/release/patch.log"
+  echo "FAIL: reference.patch does not apply to release 1.2's register file and handshake"
+  exit 1
+fi
+sed 's/^module pnce_handshake/module release_pnce_handshake/' "$build/release/rtl/pnce_handshake.sv" > "$build/release/release_pnce_handshake.sv"
+sed 's/^module pnce_regs/module release_pnce_regs/; s/^  pnce_handshake u_handshake/  release_pnce_handshake u_handshake/' \
+  "$build/release/rtl/pnce_regs.sv" > "$build/release/release_pnce_regs.sv"
 
 # The BIST port stage was part of the top, so its lines are wrapped in a module.
 {

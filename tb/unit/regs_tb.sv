@@ -18,6 +18,8 @@ module regs_tb;
   logic        reg_ack;
   logic [15:0] reg_rdata;
   logic        core_ready = 1'b0;
+  logic        initializing = 1'b0;
+  logic        regs_clk;
   logic        core_ready_sync;
   logic        run;
   settings_t   active;
@@ -34,16 +36,22 @@ module regs_tb;
   logic        symbol_done = 1'b0;
   logic        busy = 1'b0;
 
-  // RESETS AND CORE_READY AS AT THE TOP
+  // RESETS, CORE_READY AND CLOCK GATE AS AT THE TOP
   pnce_reset_sync u_core_reset (.clk(core_clk), .rst_n_in(core_rst_port), .test_mode(test_mode), .rst_n_out(core_rst_n));
   pnce_reset_sync u_reg_reset (.clk(reg_clk), .rst_n_in(reg_rst_port), .test_mode(test_mode), .rst_n_out(reg_rst_n));
-  pnce_sync u_ready_sync (.clk(reg_clk), .rst_n(reg_rst_n), .d(core_ready), .q(core_ready_sync));
+
+  logic ready_synced;
+  logic core_rst_reg_n;
+  pnce_sync u_ready_sync (.clk(reg_clk), .rst_n(reg_rst_n), .d(core_ready), .q(ready_synced));
+  pnce_reset_sync u_core_reset_reg (.clk(reg_clk), .rst_n_in(core_rst_port), .test_mode(test_mode), .rst_n_out(core_rst_reg_n));
+  assign core_ready_sync = ready_synced & core_rst_reg_n;
+  pnce_clock_gate u_regs_gate (.clk(core_clk), .enable(!initializing), .scan_en(1'b0), .gclk(regs_clk));
 
   pnce_regs dut (
     .reg_clk(reg_clk), .reg_rst_n(reg_rst_n), .reg_req(reg_req), .reg_write(reg_write),
     .reg_addr(reg_addr), .reg_wdata(reg_wdata), .reg_ack(reg_ack), .reg_rdata(reg_rdata),
-    .core_ready_sync(core_ready_sync), .core_clk(core_clk), .core_free_clk(core_clk),
-    .core_rst_n(core_rst_n), .initializing(1'b0), .scan_en(1'b0),
+    .core_ready_sync(core_ready_sync), .core_clk(regs_clk), .core_free_clk(core_clk),
+    .core_rst_n(core_rst_n), .initializing(initializing), .scan_en(1'b0),
     .core_ready(core_ready), .run(run), .active(active), .boundary(boundary), .entry_we(entry_we),
     .entry_tone(entry_tone), .entry_data(entry_data), .entry_accept(entry_accept),
     .solve_fallback(solve_fallback), .s2_done(s2_done), .j0_re(j0_re), .j0_im(j0_im),
@@ -58,18 +66,22 @@ module regs_tb;
   endtask
 
   // INITIALIZATION PASS MODEL
-  // core_ready rises a fixed time after the synchronized core reset is released.
+  // initializing is high for the pass from the second edge after the synchronized core
+  // reset is released, and core_ready rises at the edge where it falls.
   int init_cycles = 256;
   int init_count = 0;
 
   always @(posedge core_clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       core_ready <= 1'b0;
+      initializing <= 1'b0;
       init_count <= 0;
-    end else if (init_count < init_cycles) begin
-      init_count <= init_count + 1;
     end else begin
-      core_ready <= 1'b1;
+      if (init_count <= init_cycles) begin
+        init_count <= init_count + 1;
+      end
+      initializing <= init_count >= 1 && init_count <= init_cycles;
+      core_ready <= init_count > init_cycles;
     end
   end
 
@@ -253,6 +265,150 @@ module regs_tb;
     distance = capture_edge - request_edge;
   endtask
 
+  // REQUESTS BESIDE A CORE RESET
+  // Requests and resets are placed 1 ps off the clock edges' 4 ps grid, so that none shares a
+  // time step with an edge.
+  realtime ready_time = 0.0;
+
+  always @(posedge core_ready) begin
+    ready_time = $realtime;
+  end
+
+  task automatic core_reset_now();
+    core_rst_port = 1'b0;
+    #(4 * 7.272);
+    @(negedge core_clk);
+    core_rst_port = 1'b1;
+  endtask
+
+  // Holds the presented request until reg_ack, as access does.
+  task automatic finish_request(output logic [15:0] rdata, output realtime ack_time);
+    int cycles;
+    cycles = 0;
+    do begin
+      @(negedge reg_clk);
+      cycles++;
+    end while (!reg_ack && cycles < 1000);
+    if (!reg_ack) begin
+      fail("no reg_ack for a request beside a core reset");
+    end
+    rdata = reg_rdata;
+    ack_time = $realtime;
+    reg_req = 1'b0;
+    @(negedge reg_clk);
+    host_waiting = 1'b0;
+  endtask
+
+  // A write raised just after a reg_clk edge, with the core reset asserted reset_ns after
+  // that edge. Acknowledged after the initialization pass, it must be in effect, and ended
+  // before it, it must not.
+  task automatic core_reset_in_write(input logic [5:0] addr, input logic [15:0] data, input real reset_ns,
+                                     inout int cut, inout int held);
+    logic [15:0] ignored;
+    logic [15:0] status;
+    logic [15:0] found;
+    realtime reset_time;
+    realtime ack_time;
+    write_reg(ADDR_STATUS, 16'h00ff);
+    @(posedge reg_clk);
+    #0.001;
+    present(1'b1, addr, data);
+    fork
+      finish_request(ignored, ack_time);
+      begin
+        #(reset_ns - 0.001);
+        reset_time = $realtime;
+        core_reset_now();
+      end
+    join
+    wait_ready();
+    access(1'b0, ADDR_STATUS, 16'h0, status);
+    access(1'b0, addr, 16'h0, found);
+    if (!status[STATUS_CORE_RESTARTED]) begin
+      fail($sformatf("core reset %0.3f ns after a write to address %0h: STATUS %h without core_restarted", reset_ns, addr, status));
+    end
+    if (ack_time < reset_time) begin
+      fail($sformatf("core reset %0.3f ns after a write to address %0h: reg_ack came before the reset", reset_ns, addr));
+    end else if (ack_time < ready_time) begin
+      cut++;
+      if (found != 16'h0000) begin
+        fail($sformatf("core reset %0.3f ns after a write to address %0h: write ended by the reset (STATUS %h) reads %h after the initialization pass",
+                       reset_ns, addr, status, found));
+      end
+    end else begin
+      held++;
+      if (status[STATUS_REQUEST_CUT] || found != data) begin
+        fail($sformatf("core reset %0.3f ns after a write to address %0h: served after the initialization pass, STATUS %h, reads %h",
+                       reset_ns, addr, status, found));
+      end
+    end
+    write_reg(ADDR_CTRL, 16'h0000);
+  endtask
+
+  // A request raised request_ns after a reg_clk edge, after the core reset fell at reset_ns.
+  // It must wait for the initialization pass.
+  task automatic request_in_core_reset(input logic write, input real reset_ns, input real request_ns);
+    logic [5:0] addr;
+    logic [15:0] found;
+    realtime ack_time;
+    addr = write ? ADDR_TONE_INDEX : ADDR_CONFIG;
+    write_reg(ADDR_STATUS, 16'h00ff);
+    @(posedge reg_clk);
+    fork
+      begin
+        #(reset_ns);
+        core_reset_now();
+      end
+      begin
+        #(request_ns);
+        present(write, addr, 16'h00a7);
+        finish_request(found, ack_time);
+      end
+    join
+    wait_ready();
+    if (ack_time < ready_time) begin
+      fail($sformatf("request raised %0.3f ns after a reg_clk edge, core reset at %0.3f ns: reg_ack before the initialization pass ended (rdata %h)",
+                     request_ns, reset_ns, found));
+    end else if (!write && found != {7'd0, 5'(WRITEBACK_LATENCY), 4'(LANES)}) begin
+      fail($sformatf("CONFIG read raised %0.3f ns after a reg_clk edge, core reset at %0.3f ns: reads %h", request_ns, reset_ns, found));
+    end
+    expect_reg(ADDR_STATUS, 16'h0001);
+    if (write) begin
+      expect_reg(ADDR_TONE_INDEX, 16'h00a7);
+    end
+  endtask
+
+  // An initialization pass ending while the register reset is asserted must set
+  // core_restarted. Without together, the register reset falls lead_ns before the pass ends.
+  task automatic restart_in_register_reset(input logic together, input real lead_ns, input real hold_ns);
+    logic [15:0] found;
+    if (together) begin
+      @(negedge core_clk);
+      core_rst_port = 1'b0;
+      reg_rst_port = 1'b0;
+      repeat (4) @(negedge core_clk);
+      core_rst_port = 1'b1;
+    end else begin
+      reset_core(4);
+      @(posedge initializing);
+      #(256 * 7.272 - lead_ns);
+      reg_rst_port = 1'b0;
+      if (core_ready) begin
+        fail("initialization pass ended before the register reset");
+      end
+    end
+    @(posedge core_ready);
+    #(hold_ns);
+    @(negedge reg_clk);
+    reg_rst_port = 1'b1;
+    access(1'b0, ADDR_STATUS, 16'h0, found);
+    if (found != 16'h0001) begin
+      fail($sformatf("initialization pass ended with the register reset asserted (%s): STATUS %h, expected 0001",
+                     together ? string'("both resets together") : $sformatf("register reset from %0.0f ns before its end", lead_ns), found));
+    end
+    write_reg(ADDR_STATUS, 16'h00ff);
+  endtask
+
   // RESET CHECKS
   always @(negedge reg_clk) begin
     if (!reg_rst_n && (reg_ack || reg_rdata != 16'h0)) begin
@@ -284,6 +440,8 @@ module regs_tb;
   int write_target [4];
   int same_cycle [4];
   int met [5];
+  int writes_cut;
+  int writes_held;
 
   // WATCHDOG
   initial begin
@@ -719,6 +877,31 @@ module regs_tb;
     join
     expect_reg(ADDR_STATUS, 16'h0001);
     expect_reg(ADDR_SETTINGS, 16'h0002);
+
+    // CORE RESET JUST AFTER EACH REG_CLK EDGE OF A WRITE
+    writes_cut = 0;
+    writes_held = 0;
+    for (int edge_index = 0; edge_index < 4; edge_index++) begin
+      for (int tenths = 1; tenths <= 11; tenths += 2) begin
+        core_reset_in_write(tenths % 4 == 1 ? ADDR_TONE_INDEX : ADDR_CTRL, tenths % 4 == 1 ? 16'h0042 : 16'h0001,
+                            20.0 * edge_index + tenths / 10.0 + 0.001, writes_cut, writes_held);
+      end
+    end
+    $display("INFO core reset just after a reg_clk edge of a write: %0d of %0d cut, the others held for the pass",
+             writes_cut, writes_cut + writes_held);
+    if (writes_cut == 0 || writes_held == 0) begin
+      fail("core resets in a write did not both cut one and hold one");
+    end
+
+    // REQUEST RAISED AFTER THE CORE RESET FELL IN ITS REG_CLK CYCLE
+    request_in_core_reset(1'b0, 0.101, 0.501);
+    request_in_core_reset(1'b1, 0.101, 0.501);
+    request_in_core_reset(1'b0, 4.001, 9.901);
+    request_in_core_reset(1'b1, 9.001, 9.901);
+
+    // INITIALIZATION PASS ENDING IN A REGISTER RESET
+    restart_in_register_reset(1'b1, 0.0, 1500.0);
+    restart_in_register_reset(1'b0, 300.0, 2500.0);
 
     // TEST MODE PASSES THE PORT RESETS
     test_mode = 1'b1;
