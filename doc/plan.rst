@@ -528,9 +528,18 @@ to buf_16 after the tree is built (about 200 of 1,100 in fl2 and fl3). The strip
 macro row (0.12 pF on average in r15), are named buf_16 in the script rather than taken
 from their leaf. Each tap's gate copies get one feed per group of at most eight, so that
 the new gates do not add a split level below the feeds. The placement estimate does not see
-the detour round the south macro row, so the routed ECO stage gives registers above the row
-on a leaf below it a buffer of their own at their centre (rb5: five reg_clk registers read
-312 ps at the typical corner that way).
+the detour round the south macro row, so the tree is arranged to cross the row once at
+most on any path:
+
+- A clock gate copy whose registers' centre lies below the top of the south row is placed
+  just above the row, so that its feed, the gate and its driver stay in the band and the
+  strip registers are reached through the strip buffers like those of any leaf.
+- reg_clk registers above the south row hang on a buf_16 of their own beside the reg_clk
+  port, with a tree of their own, so that the register port's boundary registers in the
+  strip get a tree that stays in the strip.
+- The routed ECO stage gives registers above the row on a leaf below it a buffer of their
+  own at their centre (rb5: five reg_clk registers read 312 ps at the typical corner that
+  way).
 Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
 cut slow insertion from 2.464 to 2.416 ns and skew from 0.505 to 0.460 ns, and raised the
 worst typical clock-pin slew from 97 to 125 ps (limit 150). buf_4 would save 4 mW more, but

@@ -215,6 +215,13 @@ foreach iterm $sinks {
 # arrives about 0.5 ns after the taps' trees. Each gate is copied once for every
 # tap region that holds its registers, and each copy is placed among them, so
 # that its tree is no wider than a tap's own.
+# A copy whose registers' centre lies below the top of the south macro row goes
+# just above the row instead. In rd1 the reciprocal's and the solver's copies for
+# registers in the strip under the row sat in the strip, with their feed above
+# the row and their driver legalized above it, so the clock crossed the row
+# twice: those registers came 2.90 ns late (limit 2.7) and the skew was 0.77 ns.
+# From above the row the strip leaves step below reaches them as it reaches the
+# strip registers of any other leaf.
 proc gate_copy {gate suffix} {
   set block [ord::get_db_block]
   set copy [odb::dbInst_create $block [$gate getMaster] [$gate getName]_$suffix]
@@ -266,6 +273,10 @@ foreach gate $clock_gates {
       }
     }
     place_at_centre $copy $iterms
+    lassign [$copy getLocation] copy_x copy_y
+    if {[microns $copy_y] < $south_top} {
+      $copy setLocation $copy_x [expr {round(($south_top + $row_height) * $dbu)}]
+    }
     dict lappend gate_copies $tap_net $copy
   }
 }
@@ -360,12 +371,47 @@ foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }
 
+# REGISTER PORT CLOCK
+# The register port's registers sit in the strip under the south macro row, and
+# the handshake's and synchronizers' reg_clk registers just above it. On one
+# tree for both, the builder put the upper levels above the row in rd1, and the
+# port registers came back down through strip buffers at 0.78 to 1.38 ns, one
+# 0.34 ns from their mean (limit 0.3). The registers above the row now hang on a
+# buffer of their own beside the port, so that the port net's tree stays in the
+# strip, and that buffer's net gets a tree of its own above the row.
+set reg_net [[$block findBTerm reg_clk] getNet]
+set upper_pins {}
+foreach iterm [$reg_net getITerms] {
+  if {[$iterm isInputSignal] && [lindex [pin_xy $iterm] 1] > $south_top} {
+    lappend upper_pins $iterm
+  }
+}
+set upper_net ""
+if {[llength $upper_pins]} {
+  set reg_port_box [[$block findBTerm reg_clk] getBBox]
+  set upper_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] reg_clk_upper]
+  $upper_buffer setLocation [expr {([$reg_port_box xMin] + [$reg_port_box xMax]) / 2}] [expr {round(($core_y + 5.0) * $dbu)}]
+  $upper_buffer setPlacementStatus PLACED
+  [$upper_buffer findITerm A] connect $reg_net
+  set upper_net [odb::dbNet_create $block reg_clk_upper_net]
+  $upper_net setSigType CLOCK
+  [$upper_buffer findITerm X] connect $upper_net
+  foreach iterm $upper_pins {
+    $iterm disconnect
+    $iterm connect $upper_net
+  }
+  detailed_placement
+}
+utl::info FLW 42 "Moved [llength $upper_pins] reg_clk clock pins above the south macro row to a buffer of their own."
+
 # LEAF TREES
 # Every tap net and every net behind a clock gate is named, or the tree builder
 # would buffer the trunk again and leave the gated nets bare.
 set tree_nets $tap_nets
-set reg_net [[$block findBTerm reg_clk] getNet]
 lappend tree_nets [$reg_net getName]
+if {$upper_net ne ""} {
+  lappend tree_nets [$upper_net getName]
+}
 set report [open $report_dir/cts_gates.txt w]
 foreach inst [$block getInsts] {
   if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
@@ -396,13 +442,43 @@ clock_tree_synthesis \
   -apply_ndr none \
   -repair_clock_nets
 
+# GATE DRIVERS
+# Something after the gate feeds moves a gate's driver towards the tree below
+# it. In rd2 the BIST gates' drivers went from beside their gates above the
+# south macro row into the strip, up to 185 um away, and each gate's weak output
+# drove that wire: 1.10 ns of slew at the slow corner, and those registers came
+# 3.09 ns late (limit 2.7). The drivers go back beside their gates after the tree
+# and again before the last legalization, so that a gate always sees one short
+# net.
+proc drivers_beside_gates {} {
+  set block [ord::get_db_block]
+  set moved 0
+  set farthest 0.0
+  foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} continue
+    set driver [$block findInst [$inst getName]_driver]
+    if {$driver eq "NULL"} continue
+    lassign [$inst getLocation] gate_x gate_y
+    lassign [$driver getLocation] x y
+    set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 20.0} {
+      $driver setLocation [expr {$gate_x + [[$inst getMaster] getWidth]}] $gate_y
+      $driver setPlacementStatus PLACED
+      incr moved
+    }
+  }
+  utl::info FLW 43 "Moved $moved gate drivers back beside their gates (farthest [format %.1f $farthest] um)."
+}
+drivers_beside_gates
+
 # WIDE TREE BUFFERS
 # A leaf cluster (8 clock pins of 2.75 fF within 60 um) loads its buffer with
 # about 48 fF at the slow corner, and at most about 60 fF. A buffer with more
 # on its net drives long wire, an inner level or a leaf stretched past a macro,
 # and there buf_8 was 0.06 to 0.08 ns slower than buf_16 per stage (0.21 ns at
 # 90 to 150 fF), which put the deep gated trees 0.1 ns later. Such buffers are
-# swapped to buf_16.
+# swapped to buf_16, gate drivers included.
 set wide_cell sg13g2_buf_16
 set wide_load 0.060                ;# pF, slow corner
 # The estimator leaves ideal clock nets without wire, so the clocks are
@@ -411,7 +487,8 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set wide {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
+  set name [$inst getName]
+  if {!([string match clkbuf_* $name] || [string match *.u_gate*_driver $name]) || [[$inst getMaster] getName] ne "sg13g2_buf_8"} continue
   set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
   if {[sta::Net_capacitance $net [sta::find_scene slow] max] > $wide_load * 1e-12} {
     lappend wide $inst
@@ -788,6 +865,7 @@ if {[remove_buffer_chains]} {
 }
 # A hold margin of 0.03 ns left a 0.026 ns miss at the extracted fast corner.
 repair_timing -hold -hold_margin 0.08
+drivers_beside_gates
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
