@@ -33,7 +33,10 @@ First review
      - medium
      - Only the request and acknowledge levels are reset. The core drops a request whose
        level has fallen, so a cut request is done at most once and never acknowledged
-     - test=resets (reset of each side in each cycle of a transfer)
+     - test=resets (reset of each side in each cycle of a transfer, and core resets of
+       minimum length from 0.7 to 60.7 ns after a write's request and at random offsets,
+       with every write that ends cut read back as not in effect after the
+       initialization pass)
    * - R3
      - A core reset alone left the host unaware that settings and pilots were lost
      - medium
@@ -128,7 +131,9 @@ Second review
      - medium
      - The register side ends a request that meets a core reset or the initialization pass
        with reg_ack and STATUS.request_cut, and holds later requests until the core is ready
-     - test=resets
+     - test=resets (requests raised 0.5 to 9.9 ns after a reg_clk edge, after a core reset
+       fell 0.1 to 9 ns after it, are acknowledged after the initialization pass with their
+       data, request_cut 0, and cut writes are never carried out after the pass)
    * - C5
      - A settings set written after apply but before the boundary was taken half complete
      - medium
@@ -497,7 +502,7 @@ RTL and the flow scripts. The plan was corrected for every row before it was bui
 ECO 2 review
 ------------
 
-The ECO 2 plan (specification, ECO 2: capture status bits), the interface rows for the two
+The ECO 2 plan (the specification's section "ECO 2: capture status bits" at release 2.1), the interface rows for the two
 new STATUS bits and the RTL patch went to one reviewer who had no part in them, with the
 requirements. The reviewer also ran the tap finder, the patch and the branch route on
 release 2.0's database in a scratch folder. The plan, the interface and the stage were
@@ -558,3 +563,60 @@ corrected for each row before the release run.
      - low
      - The plan's section rewritten from the stage and its report
      - ``runs/e2_eco2.rst``
+
+Register port reset review
+--------------------------
+
+The repairs of the register port against its resets (specification, Clocks, resets and
+modes, and the interface rows for requests met by a core reset) went to one reviewer who
+had no part in them, with the requirements and the plan. The reviewer worked the cases
+through the RTL and simulated them in a scratch bench of the register file with the
+initialization pass, in which the handshake's copy of the ready level could arrive 0.3 ns
+after the port sequence's. The RTL and the interface were corrected before the layout run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 44 8 24 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The first repair cleared the ready synchronizer with core_ready, so its output fell
+       asynchronously and reached about 25 reg_clk flops directly (port sequence, reg_ack,
+       reg_rdata, request_cut, and through req_start and req_abort the request level and the
+       holding registers). A core reset 0.15 ns before a reg_clk edge, with the handshake's
+       copy 0.3 ns late, let the port sequence cut a TONE_INDEX write while the request
+       level stayed high, and the core carried the write out after the pass. An ENTRY write
+       raised in the same way was carried out twice for one reg_ack.
+     - high
+     - The register side takes the core reset from a reset synchronizer of core_rst_n in
+       reg_clk and core_ready from a two-flop synchronizer. One flop (``ready_q``) samples
+       their AND, and the port sequence decides on that flop alone
+     - The review bench on the final RTL with the 0.3 ns skew (both cases pass), the crossing
+       check, test=resets
+   * - P2
+     - A W1C of core_restarted raised during a core reset waits for the pass, and its
+       acknowledge then clears the bit that the end of that pass has just set, so STATUS
+       reads 0x000 and the host sees no restart. Release 2.1 does the same.
+     - medium
+     - Not changed, since the write is carried out after the event, as for every sticky bit.
+       The interface now gives the outcome in the table of requests that meet, and says
+       that a host that must see the restart reads STATUS first
+     - Interface specification, Requests that meet
+   * - P3
+     - The register file's unit bench still wired the ready level and the clocks as before
+       the repairs, with no initialization pass and one clock for the gated and free core
+       sides, so none of the repairs was exercised there
+     - low
+     - ``tb/unit/regs_tb.sv`` wired as the top, with the gate, the pass and the three cases
+     - ``tb/unit/run_periphery.sh``
+   * - P4
+     - The crossing comment in the functional SDC no longer held while core_ready cleared the
+       synchronizer
+     - low
+     - With P1's fix every crossing ends on a two-flop synchronizer or held data again, and
+       the reset comment names the register side's reset synchronizer of core_rst_n
+     - sign-off's exceptions and crossings checks

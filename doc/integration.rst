@@ -10,11 +10,14 @@ the common phase error J0 of the last symbol whose second solve has completed. T
 reads CPE_RE first and then CPE_IM, and the pair comes from one symbol (Cascais-PNCE
 interface, Common phase error). Release 2.0 (revision B) has them in its RTL, with the
 same ports, pins and abstract as releases 1.1 and 1.2. It draws 60.9 mW instead of 81.0 mW
-and carries spare cells for metal-only ECOs. Release 2.1 (ECO 2) adds STATUS.cpe_fresh and
+and carries spare cells for metal-only ECOs. Release 2.1 (ECO 2) added STATUS.cpe_fresh and
 STATUS.cpe_missed, which tell the host whether it has read the latest capture and whether
-a capture was lost (Cascais-PNCE interface, Common phase error). It is release 2.0 with
-Metal1, Via1, Metal2, Via2 and Metal3 changed, so wafers of release 2.0 held before Via3
-can take it. Chip integration takes release 2.1.
+a capture was lost (Cascais-PNCE interface, Common phase error), to release 2.0's layout in
+metal only. Release 2.2 has both bits in its RTL and mends the register port against its
+resets: a request cut by a core reset is never carried out after the initialization pass,
+a request first sampled after core_rst_n fell waits for the pass, and a pass that ends
+while reg_rst_n is low still sets STATUS.core_restarted. It is a new layout on all layers,
+with the same ports, pins and abstract. Chip integration takes release 2.2.
 
 Views
 -----
@@ -84,7 +87,10 @@ Resets
 Both resets are asserted asynchronously and must stay low for at least 4 cycles of their
 own clock. Two cycles after core_rst_n is released the block runs a 256-cycle
 initialization pass before s_tone_tready rises. The host must then write the pilot table
-and the settings again, and STATUS.core_restarted tells it so. BIST runs only while
+and the settings again, and STATUS.core_restarted tells it so, also when the host's own
+register reset outlasted the pass. A register request that the host raises during a core
+reset waits for the end of the pass, so a host that clears core_restarted reads STATUS
+first, or its waiting write clears the restart that it waited for. BIST runs only while
 core_rst_n is low, and an access needs core_rst_n low on the cycles on either side of it.
 
 Scan and BIST
@@ -175,35 +181,6 @@ register port pins, from (103.68, 26.46) to (163.68, 56.70). It is kept through
 placement, the clock tree and the repair at global routing, and removed just before the
 fill cells go in, so that only fill occupies those sites in the final layout. No spare
 lies in it. An ECO that needs new flops near the register file removes the fill there.
-
-ECO 2 (release 2.1)
--------------------
-
-Release 2.1 takes 13 of the 637 spare logic cells (the tie cells aside) and changes only
-Metal1, Via1, Metal2, Via2 and Metal3. Every cell, fill included, stands where release 2.0
-has it, and Via3 to TopMetal2 are unchanged, as sign-off's frozen check shows (run re2).
-The spares in use are listed in ``eco/spares_used.txt``:
-
-====== ===================================================== ======= =========
-group  cells taken                                           taken   left
-====== ===================================================== ======= =========
-west_0 flop_0, flop_1 (cpe_missed, cpe_fresh), nand_0 to     8       5
-       nand_2, nor_1, nor_2, mux_0
-band_0 nand_0, inv_1, mux_0                                  3       10
-band_1 nand_2                                                1       12
-band_4 nand_2                                                1       12
-====== ===================================================== ======= =========
-
-The other 45 groups are untouched, so 624 spare logic cells are left: 411 in the band, 31
-in the west groups, 104 in the south channel and 78 in the east column. The two new flops
-take a leaf of the register file's gated clock, the synchronized core reset and scan_en,
-and sit in core_clk chain 0 between ``u_regs.u_handshake.hold_rdata[10]`` and
-``hold_rdata[11]``, so chain 0 holds 649 flops and the chains 5,213 in all.
-
-In run re2 release 2.1 draws 60.94 mW at the typical corner on the workload, as release
-2.0 does, and its timing, clock tree and static drop read the same as release 2.0's to
-within 2 ps and 0.01 mW (run record "e2: ECO 2 on release 2.0's database"). Its abstract
-equals release 2.0's. Its timing models are in ``views/eco2/``.
 
 Blockages
 ---------

@@ -161,7 +161,8 @@ the clearing write sets the bit again.
   edge either outcome can occur.
 - core_restarted is set on every end of a core initialization pass, including the first one
   after both resets. A pass that ends while reg_rst_n is low sets it once the register
-  reset has been released. A register reset alone does not set it.
+  reset has been released. A register reset alone does not set it, and it clears
+  core_restarted like request_cut.
 - solve_fallback is set when a solve found a pivot below its threshold or abs(J0) below 1/8
   and returned J = (0, 1, 0).
 - cpe_fresh and cpe_missed follow the common phase error captures and the CPE_RE reads

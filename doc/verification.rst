@@ -215,7 +215,7 @@ release 1.2's RTL as revision B's first commit (da07970) holds it, with ECO 1 fo
 =========================== ============================================ ================ ============
 unit                        gated registers                              shown by         time
 =========================== ============================================ ================ ============
-register file and handshake cpe_re, cpe_im, cpe_im_read, symbols,        proof ``regs``   64 s
+register file and handshake cpe_re, cpe_im, cpe_im_read, symbols,        proof ``regs``   58 s
                             frame_errors, run, shadow settings, pending,
                             tone_index, core_write, core_addr,
                             core_wdata, hold_rdata
@@ -225,8 +225,8 @@ sequencer                   j1, jm and c0 copies, c0pow, entry_addr,     shadow 
                             entry_word                                   latency bench    bench run
 =========================== ============================================ ================ ============
 
-``make formal`` (``tb/formal/run_formal.sh``) reads the release units from git, renames their modules and runs
-one SBY proof for each (abc pdr with multiclock on, z3 for traces). A proof places the
+``make formal`` (``tb/formal/run_formal.sh``) reads the release units from git, renames their
+modules and runs one SBY proof for each (abc pdr with multiclock on, z3 for traces). A proof places the
 release unit and the gated one side by side on the same clocks, resets and inputs, all
 free after a start in reset. ``tb/formal/clock_gate_model.sv`` stands in for the kit's gate
 as a latch open while CLK is low and an AND gate, so each gated clock is the gate's own and
@@ -237,7 +237,13 @@ and held request were taken out again after review and rb2 (Power, Clock gating)
 registers are release 1.2's.
 
 - ``regs`` compares every output and every gated register. The holding registers without a
-  reset start equal in both copies.
+  reset start equal in both copies. Its reference is release 1.2's register file and
+  handshake with the functional changes made since, in ``tb/formal/reference.patch``:
+  ECO 2's two status bits, the request synchronizer on the free clock, the sampled ready
+  level (``ready_q``) and the restart flag with its taken level. The proof also compares
+  those registers. Without the patch it fails at step 10 (the entry outputs, ``core_addr`` and
+  ``core_wdata`` differ), and it fails at step 3 on a reference whose restart flag runs on
+  the gated clock.
 - ``bist`` compares the six selects and the read-data select in every step, and the access
   word whenever the access stage holds an access. A wrapper raises its macro's BIST enable
   and BIST MEN only for an active select, so nothing else of the word reaches a macro. The
@@ -258,7 +264,7 @@ enable, and the shadow was run once on a wrong copy of the sequencer:
 ================ ================================================ ===============================
 check            wrong enable                                     fails at
 ================ ================================================ ===============================
-``regs``         capture gate on ``symbol_done`` for ``s2_done``  regs_equiv.sv line 147
+``regs``         capture gate on ``symbol_done`` for ``s2_done``  regs_equiv.sv line 148
                                                                   (cpe_re), step 3
 ``bist``         access gate on ``sampled_en`` for ``waiting_en`` bist_equiv.sv line 82
                                                                   (access word), step 1
@@ -269,8 +275,8 @@ shadow           ``coefficient_load = solving``                   sequencer_shad
 Mutants
 -------
 
-Sign-off's mutant check in rb5 (``make signoff`` at 08c66a6) drew 30 mutants over all
-modules and 20 in control logic, with 99.65% of lines and 99.13% of branches covered.
+Sign-off's mutant check on release 2.2's RTL (``make ci`` on a clean clone of f37cdf9)
+drew 30 mutants over all modules and 20 in control logic.
 
 =============== ========== =====================
 draw            bar        caught
@@ -280,33 +286,40 @@ control         70%        16 of 20 (80.0%)
 =============== ========== =====================
 
 Mutants that changed only a RAM's idle pins or scan mode were set aside by the command and
-drawn again (12 and 97). The command's proof did not settle the survivors within its time,
-so the reasons below were checked by reading the RTL, except where the item says otherwise.
+drawn again (96 among them). The command's proof did not settle the survivors within its
+time, so the reasons below were checked by reading the RTL, except where the item says
+otherwise. Release 2.0's draw (run rb5) had the same survivors under numbers one higher,
+except the first, which replaces a lane gate's test enable stuck at 1.
 
-- Lane 1's clock gate with its test enable stuck at 1 (15) clocks the lane outside its
-  passes. Lane 1 is a pipeline with no other state, its results are taken only for
-  operations issued in the same pass, and the P4 hold is raised only between S2 and P4,
-  when the lane is idle. The extra clocks change power alone.
+- The register file's gate ``u_regs_gate`` with its enable stuck at 1 (14) clocks the
+  register file and the handshake's core side through the initialization pass. Every
+  register there holds its value through the pass anyway: the pass follows a core reset
+  that cleared them, the handshake takes no request while core_ready is low, and the
+  solver, the intake and the sequencer raise no s2_done, solve_fallback, frame_error,
+  symbol_done or boundary during it. core_rdata is reloaded in the pass, but it is copied
+  for the register side only in the cycle after a request, when both copies hold that
+  request's value. The request synchronizer, which this gate stopped in release 2.1, now
+  runs on the free clock, so the extra clocks change power alone.
 - ``sol_wide_re[1]`` stuck at 0 (19) reaches only j0_power, which feeds the fallback test
   against 2^22 and the reciprocal. The reciprocal reads the 16 bits from the leading one
   down, and a j0_power under 2^22 takes the fallback, so bit 1 never reaches an output.
-- The channel bank read in every phase of a slot (99) repeats the slot's address in a bank
+- The channel bank read in every phase of a slot (98) repeats the slot's address in a bank
   that the pass does not write, so the capture register holds the same word when it is
   used. The extra reads cost power only.
-- ``core_write`` without reset (100) is read only together with core_req. core_req is
+- ``core_write`` without reset (99) is read only together with core_req. core_req is
   cleared by the core reset and rises only at an edge where a take also loads core_write,
   so a stale value is never read.
-- ``l31_im`` loaded on its result tag without the valid bit (104). The tag and its valid bit
+- ``l31_im`` loaded on its result tag without the valid bit (103). The tag and its valid bit
   come from the one issue in ST_L31 and travel together through the flight registers, and
   every step that reads L31 waits for its ready bit.
-- ``solving <= 1'b0`` with the constant inverted (109), where solving clears on solve_done,
-  is new in this draw. solving then stays high from the first solve on. Its only reader is
-  the coefficient gate, which opens on solving and solve_done together. The solver raises
-  done for one cycle per start, at least a cycle after the solve_start that sets solving, so
-  the real solving is high whenever done is and both versions open the gate on solve_done
-  alone. The mutant is equivalent, which the proof below shows.
+- ``solving <= 1'b0`` with the constant inverted (108, 109 in release 2.0's draw), where
+  solving clears on solve_done. solving then stays high from the first solve on. Its only
+  reader is the coefficient gate, which opens on solving and solve_done together. The
+  solver raises done for one cycle per start, at least a cycle after the solve_start that
+  sets solving, so the real solving is high whenever done is and both versions open the
+  gate on solve_done alone. The mutant is equivalent, which the proof below shows.
 
-``make formal`` runs a third proof, ``sequencer``, for mutant 109. ``tb/formal/run_formal.sh``
+``make formal`` runs a third proof, ``sequencer``, for this mutant. ``tb/formal/run_formal.sh``
 makes a renamed copy of ``rtl/pnce_sequencer.sv`` with the mutant by sed and stops unless
 exactly one line differs. ``tb/formal/sequencer_equiv.sv`` places the sequencer and the copy
 on one clock, reset and set of free inputs, after a start in reset. solve_done comes from
@@ -406,19 +419,63 @@ Weak points of these checks:
   fails on the same copy (entry written more than once). On the working tree the bench
   passes, with 77 of the 104 cut reads carried out.
 
-ECO 2 bench
------------
+Register port resets
+--------------------
 
-Release 2.1 adds two core-domain bits to STATUS (Cascais-PNCE interface, Status and Common
+test=resets places requests and core resets beside each other to the picosecond, at the
+minimum reset length of 4 cycles, with reg_req changing anywhere in the 10 ns after a
+reg_clk edge that the port's input budget allows. Every request and reset is placed 1 ps
+off the 0.1 ns grid, so that none shares a time step with a clock edge. The expectations
+come from the interface specification (Status, and Requests that meet).
+
+- A write of TONE_INDEX (0x0042) and one of CTRL (0x0001), each raised 1 ps after a reg_clk
+  edge with core_rst_n falling 0.7, 20.4, 21.1, 40.0, 60.0 and 60.7 ns after the request,
+  then six seeded trials with the request 0 to 9.9 ns after an edge and the reset within
+  1.1 ns after one of the next four edges or anywhere in 140 ns. A write acknowledged
+  after the initialization pass must be in effect with request_cut 0, one ended before the
+  pass must not be in effect, and one served before the reset must leave 0 after it. The
+  run must see both a cut write and a held one.
+- A read of CONFIG and a write of TONE_INDEX raised in the reg_clk cycle in which
+  core_rst_n fell (reset 0.101 ns and request 0.501 ns after the edge, 9.001 and 9.901 ns,
+  and four seeded pairs). reg_ack must come after the pass, the read must return 0x0162,
+  the write must be in effect, and STATUS must read 0x001.
+- An initialization pass that ends while reg_rst_n is low: both resets together with
+  reg_rst_n held 1 to 3 us past the pass, and reg_rst_n falling 300 ns and a random 20 to
+  1,520 ns before the pass ends. STATUS must read 0x001 after the release. A register reset
+  alone with the core running must leave it 0x000, and the register reset in traffic now
+  checks core_restarted as well.
+
+On the current RTL test=resets prints ``core reset in a write: 0 served before it, 16 ended
+by it, 2 held for the initialization pass`` and passes, as do seeds 1 to 11, 21 and 33 of
+it. The same bench on release 2.1's RTL (``rtl/`` of b5f54ee with ``eco/rtl.patch``)
+fails test=resets with 25 errors, among them:
+
+.. code-block:: text
+
+   both resets, reg_rst_n released 2890 ns after the initialization pass: STATUS 0x0000, expected core_restarted alone
+   core reset 0.700 ns after a write of TONE_INDEX raised 0.001 ns after a reg_clk edge: write ended by the reset (STATUS 0x0011) is in effect after the initialization pass, TONE_INDEX reads 0x0042
+   read of CONFIG raised 0.501 ns after a reg_clk edge, core reset at 0.101 ns: reg_ack 69.5 ns after reg_req, before the initialization pass ended (rdata 0x0000)
+
+``tb/unit/regs_tb.sv`` is wired as the top (register file gate, ready level from the
+reg_clk reset synchronizer of core_rst_n and the two-flop copy of core_ready) and repeats
+the three cases with fixed offsets: 24 writes with the reset 0.1 to 1.1 ns after each of
+four edges, four requests raised inside a reset, and both pass-end cases. They run last,
+since the W1C-in-a-capture check before them depends on absolute time. On release 2.1's
+register file and handshake only the pass-end case fails there, since the other two are
+mended by the top's wiring, which the unit bench copies.
+
+Capture status bits
+-------------------
+
+Release 2.1 added two core-domain bits to STATUS (Cascais-PNCE interface, Status and Common
 phase error). cpe_fresh (bit 5, read only) is set by a capture and cleared by a CPE_RE read
 that the core carries out, unless a capture falls in the cycle of that read. cpe_missed
 (bit 6, W1C) is set by a capture that finds cpe_fresh set, except in the cycle of a CPE_RE
 read. The core reset clears both, the register reset alone leaves them. The outcomes that
 we test are the rows of Cascais-PNCE interface, Requests that meet.
 
-The bench changes are in ``eco/bench.patch``, which ``make eco2-source`` applies with the
-RTL and model patches to the copy in ``build/eco2/src``. ``tb/`` itself stays release
-2.0's. The expectations were written from the interface specification alone. The bench
+The checks were written from the interface specification alone, first as
+``eco/bench.patch`` on release 2.0's bench, and are now part of ``tb/``. The bench
 masks bits 5 and 6 with its own constants (``CPE_FRESH``, ``CPE_MISSED``) rather than the
 package names that the RTL patch adds, so a wrong bit position in the RTL shows.
 
@@ -515,8 +572,8 @@ measured distance.
 Runs
 ~~~~
 
-``signoff run signoff/pnce_eco2.toml --only design,bench -j 4`` on the copy from
-``make eco2-source`` passes all twelve runs (``PASS bench 16 of 16 items passed``). The
+At release 2.1, ``signoff run signoff/pnce_eco2.toml --only design,bench -j 4`` on the copy
+from ``make eco2-source`` passed all twelve runs (``PASS bench 16 of 16 items passed``). The
 simulated time of the runs that changed:
 
 ==================== ============== ============= ======
@@ -546,7 +603,7 @@ dropped cut read), which is the third changed expectation.
 Wrong copies
 ~~~~~~~~~~~~
 
-Each wrong copy changes ``rtl/pnce_regs.sv`` of the patched copy in one place. The top
+At release 2.1 each wrong copy changed ``rtl/pnce_regs.sv`` of the patched copy in one place. The top
 bench was run with its error printing uncapped to see every check that fired.
 
 ================================== ========================================================
@@ -615,7 +672,7 @@ Weak points
   (93.3% and 80.0%) ran on the patched bench in run re2. The mutant draw put none in the
   new logic, so the wrong copies above stand in for that.
 
-The reference model's ``CaptureStatus`` (``eco/model.patch``) steps the two bits once per
+The reference model's ``CaptureStatus`` (``model/pnce_model.py``) steps the two bits once per
 core cycle, and its self-tests cover the same rows. They were seen to fail on a copy of the
 model whose CPE_RE read does not clear cpe_fresh. The wrong copies above were run by the
 bench's author on the patch as committed, with error printing uncapped.
@@ -623,9 +680,19 @@ bench's author on the patch as committed, with error printing uncapped.
 Open points
 -----------
 
-No bench run fails on the working tree. These points are not settled by the
-specifications, and the bench does not guess at them:
+No bench run fails on the working tree. These points are open:
 
-- Whether reg_rdata holds between acknowledges is not stated. If it must, a bench check would
-  catch mutant 98.
-- Gate-level simulation and the unit benches were not rerun for this change.
+- Whether reg_rdata holds between acknowledges is not stated, and the bench does not check
+  it.
+- The row "W1C of core_restarted raised in a core reset or initialization pass" (the write
+  clears the bit that the pass end has just set) is stated in the interface specification
+  but not tested by the bench.
+- The bench is zero-delay. It places resets and requests 1 ps off the clock edges, so a
+  reset close to an edge reaching some flops before others, which review row P1 was about,
+  was simulated only in the review's scratch bench of the register file, not in a project
+  bench.
+- At unit level only the pass-end case fails on release 2.1's register file and
+  handshake, since the other two repairs sit in the top's wiring. The top-level bench
+  catches all three.
+- The register file's gate with its enable stuck at 1 (mutant 14) and the other survivors
+  are argued by reading, except mutant 108, which has a proof.
