@@ -100,9 +100,77 @@ foreach net [$block getNets] {
   }
 }
 
+# PORT WINDOW
+# The boundary registers must arrive within 0.3 ns of their mean at the slow
+# corner. In rd3 the BIST port stage's registers in the strip came 0.34 ns after
+# the mean, reached through a leaf that drives only the detour wire round the
+# south macro row and a strip buffer below it, one stage more than registers on
+# a leaf. The buf_8 tree buffers on the clock path of every boundary register
+# more than 0.25 ns after the mean become buf_16, which each take 0.03 to 0.07
+# ns off a stage there.
+proc boundary_clock_pins {} {
+  set pins {}
+  foreach port [get_ports *] {
+    set name [get_name $port]
+    if {$name in {core_clk reg_clk core_rst_n reg_rst_n scan_en test_mode} || [string match scan_* $name]} continue
+    if {[get_property $port direction] eq "input"} {
+      foreach path_end [find_timing_paths -from $port -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
+        set clock_pin [get_pins -quiet [get_name [get_cells -of_objects [$path_end pin]]]/CLK]
+        if {$clock_pin ne ""} {
+          lappend pins $clock_pin
+        }
+      }
+    } else {
+      foreach path_end [find_timing_paths -to $port -path_delay max] {
+        foreach pin [[$path_end path] pins] {
+          if {[get_property $pin is_register_clock]} {
+            lappend pins $pin
+            break
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+set window_slack 0.25
+set late_pins {}
+set sum 0.0
+set boundary {}
+foreach pin [boundary_clock_pins] {
+  if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} continue
+  set arrival [get_property $pin arrival_max_rise]
+  dict set boundary [get_full_name $pin] [list $pin $arrival]
+}
+dict for {name entry} $boundary {
+  set sum [expr {$sum + [lindex $entry 1]}]
+}
+set window_buffers {}
+if {[dict size $boundary]} {
+  set mean [expr {$sum / [dict size $boundary]}]
+  dict for {name entry} $boundary {
+    lassign $entry pin arrival
+    if {$arrival - $mean <= $window_slack} continue
+    lappend late_pins $name
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match sg13g2_buf_* $master] || [string match clock_trunk_* [$inst getName]] || [string match clock_balance_* [$inst getName]]} break
+      if {$master eq "sg13g2_buf_8"} {
+        dict set window_buffers [$inst getName] $inst
+      }
+      set net [[$inst findITerm A] getNet]
+    }
+  }
+  utl::info FLW 44 "[llength $late_pins] of [dict size $boundary] boundary registers more than $window_slack ns after their mean of [format %.3f $mean] ns; [dict size $window_buffers] tree buffers to buf_16."
+}
+
 file delete $report_file
 summary "routed"
-set clean [expr {[electrical_violators] == 0 && [llength $detours] == 0}]
+set clean [expr {[electrical_violators] == 0 && [llength $detours] == 0 && [dict size $window_buffers] == 0}]
 foreach slack [violations] {
   if {$slack < 0} {
     set clean 0
@@ -167,6 +235,9 @@ foreach {net loads} $detours {
   }
   [$buffer findITerm A] connect $net
   utl::info FLW 42 "Moved [llength $loads] register clock pins of [$net getName] above the south macro row to [$buffer getName]."
+}
+dict for {name inst} $window_buffers {
+  $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
 }
 global_connect
 
