@@ -537,9 +537,13 @@ most on any path:
 - reg_clk registers above the south row hang on a buf_16 of their own beside the reg_clk
   port, with a tree of their own, so that the register port's boundary registers in the
   strip get a tree that stays in the strip.
+- A gate's driver stays beside its gate, since the tree builder moves drivers towards their
+  trees (67 of them, up to 183 um, in rd3).
 - The routed ECO stage gives registers above the row on a leaf below it a buffer of their
   own at their centre (rb5: five reg_clk registers read 312 ps at the typical corner that
-  way).
+  way), and turns the buf_8 tree buffers on the clock path of a boundary register that
+  arrives more than 0.25 ns after the boundary mean into buf_16, against the 0.3 ns window
+  (rd3: BIST registers in the strip 0.344 ns late, rd4: 0.290 ns).
 Swapping the leaves to buf_8 on r15's routed database saved 7.5 mW,
 cut slow insertion from 2.464 to 2.416 ns and skew from 0.505 to 0.460 ns, and raised the
 worst typical clock-pin slew from 97 to 125 ps (limit 150). buf_4 would save 4 mW more, but

@@ -373,6 +373,61 @@ that decided something.
      - 0
      - 43,012 logic (resynthesized), 64,190 placed
      - 882,706
+   * - rd0
+     - 294a2ac
+     - 2
+     - global placement, stopped (RTL replaced after review row P1)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - rd1
+     - f37cdf9
+     - 2
+     - make signoff: 30 passed, record failed; clock check failed (insertion 2.902 ns, skew 0.774 ns, port windows 0.468 and 0.336 ns)
+     - +0.277
+     - 0
+     - +0.029 func and shift
+     - 0
+     - 0
+     - 43,245 logic, 62,598 placed
+     - 873,940
+   * - rd2
+     - rd1's folder, tree stage with the gate copies above the south row and the reg_clk split
+     - 2
+     - sign-off 29 passed, rebuilt and record failed (rd1's views and figures); clock check failed (insertion 3.086 ns at the BIST gates, skew 1.050 ns)
+     - +0.273
+     - 0
+     - +0.057 func, +0.080 shift
+     - 0
+     - 0
+     - 43,245 logic, 62,509 placed
+     - 872,227
+   * - rd3
+     - rd2's folder, tree stage with the gate drivers kept beside their gates (c5d03ba)
+     - 2
+     - own checks passed but the clock check's port window (0.344 ns); sign-off stopped after 24 passed checks when rd4 was taken
+     - +0.353 (flow)
+     - 0
+     - +0.076 (flow)
+     - 0
+     - 0
+     -
+     -
+   * - rd4
+     - rd3's build in a copy, routed ECO stage with the port window rule and later stages
+     - 2
+     - signoff --record: SIGNOFF PASS (30 passed), every own check passed
+     - +0.376
+     - 0
+     - +0.085 func and shift
+     - 0
+     - 0
+     - 43,245 logic, 62,306 placed
+     - 868,798
 
 Records:
 
@@ -389,9 +444,10 @@ Records:
 - r12_worst_paths.rst: the worst setup and hold path of each path class in r12 (``make worst-paths``)
 - r13_r14_liberty.rst: r13 and r14, the flow on sign-off's cell Liberty, and the release run of 1.1
 - r14_worst_paths.rst: the worst setup and hold path of each path class in r14 (``make worst-paths``)
-- signoff.csv: the figures of rb7 for ``pnce`` (release 2.0) and of re2 for ``pnce_eco2`` (release 2.1), each written by ``signoff run --record`` on that run's build with its views committed
+- signoff.csv: the figures of rd4 for ``pnce`` (release 2.2) and of re2 for ``pnce_eco2`` (release 2.1), each written by ``signoff run --record`` on that run's build with its views committed
 - p1_power_r15.rst: release 1.2's power and area split by class, unit and clock level, the clock gates' duties and the hold multiplexers, the evidence for revision B (``make power-record``)
 - b1_revision_b.rst: rb0 to rb8, revision B's changes judged at each stage, the first full passes, their failures and fixes, power before and after
 - e1_eco1.rst: e1a to e1f and r15, ECO 1 on release 1.1's database, the trials and the release run of 1.2
 - e2_eco2.rst: the trials, re1 and re2, ECO 2 on release 2.0's database in metal only, and the worst paths of releases 2.0 and 2.1
-- layout.png: the routed layout of release 2.0, rb7's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)
+- d1_register_port.rst: rd0 to rd4, release 2.2 with ECO 2 in the RTL and the register port repairs, the clock tree and ECO stage fixes that the new placement needed
+- layout.png: the routed layout of release 2.2, rd4's final database (``scripts/layout_picture.py`` on ``build/pnce/final.gds``)

@@ -2,21 +2,21 @@ name,figure,value
 pnce,bench_cycles_per_symbol,5253
 pnce,bench_lanes,2
 pnce,bench_register_cycles,7
-pnce,cell_area_um2,882706
+pnce,cell_area_um2,868798
 pnce,core_area_um2,1.98928e+06
 pnce,die_area_um2,2.05035e+06
 pnce,die_aspect,1.57685
-pnce,excepted_endpoints,170
+pnce,excepted_endpoints,186
 pnce,exceptions,17
-pnce,hold_slack_ns,0.073497
+pnce,hold_slack_ns,0.084937
 pnce,max_delays_ns,67.272
 pnce,period_ns,7.272
-pnce,power_mw,60.941
-pnce,setup_slack_ns,0.215492
+pnce,power_mw,59.6999
+pnce,setup_slack_ns,0.375601
 pnce,symbol_cycle_margin,297
-pnce,synth_cells,95037
-pnce,timed_endpoints,22694
-pnce,wire_length_um,3.62381e+06
+pnce,synth_cells,94393
+pnce,timed_endpoints,22743
+pnce,wire_length_um,3.42766e+06
 pnce_eco1,bench_cycles_per_symbol,5253
 pnce_eco1,bench_lanes,2
 pnce_eco1,bench_register_cycles,7
