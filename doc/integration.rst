@@ -25,8 +25,8 @@ Views
 ``make signoff`` rebuilds every view from the committed files into ``build/pnce/``, from
 the final routed database. Release 1.2 (commit 4b1e872, run r15) had its views built by
 ECO 1's stage into ``build/eco1/`` and committed in ``views/eco1/`` of that commit.
-``views/`` now holds release 2.0's abstract and timing models from run rb7
-(``make update-views``). The abstract equals releases 1.1 and 1.2's, since no pin or
+``views/`` now holds release 2.2's abstract and timing models from run rd4
+(``make update-views``). The abstract equals releases 1.1 to 2.1's, since no pin or
 obstruction moved. GDS, netlist and SPEF stay build outputs:
 
 ==================================== ==========================================================
@@ -53,14 +53,15 @@ Clocks and budgets
 
 core_clk is shared with the FFT and the demapper. The block's insertion delay is held to
 at most 2.7 ns at the slow corner, so that the chip can balance the three blocks, and the
-port registers form a skew group within 0.3 ns of their mean arrival. In run rb7
-(release 2.0) the port registers' mean arrival of core_clk, as sign-off reports it, is
-2.155 ns at the slow corner, 1.375 ns at typical and 0.936 ns at the fast corner
-(reg_clk 0.498, 0.315 and 0.212 ns), and the latest register arrives at 2.578 ns slow and
-1.176 ns fast (scripts/check_clock.tcl). In run r15 (release 1.2) the mean was 2.033,
-1.301 and 0.892 ns (reg_clk 0.504, 0.323 and 0.217 ns). The project's clock check
-(scripts/check_clock.tcl, run by ``make signoff`` at the slow and fast corners) gives 2.199
-and 0.966 ns for that mean in rb7 (2.040 and 0.901 ns in r15). The chip's tree should reach the FFT and the
+port registers form a skew group within 0.3 ns of their mean arrival. In run rd4
+(release 2.2) the port registers' mean arrival of core_clk, as sign-off reports it, is
+2.005 ns at the slow corner, 1.283 ns at typical and 0.875 ns at the fast corner
+(reg_clk 0.992, 0.589 and 0.368 ns), and the latest register arrives at 2.430 ns slow and
+1.093 ns fast (scripts/check_clock.tcl). In run rb7 (release 2.0) the mean was 2.155,
+1.375 and 0.936 ns (reg_clk 0.498, 0.315 and 0.212 ns). reg_clk arrives later than in
+release 2.0 because its registers above the south macro row now have a tree of their own
+and the port's tree stays below the row. The project's clock check gives 2.024 and 0.889
+ns for the core_clk mean in rd4. The chip's tree should reach the FFT and the
 demapper that much later than this block's clock pin. The port budgets count from that mean arrival:
 
 ================ ========= ============================
@@ -96,10 +97,9 @@ core_rst_n is low, and an access needs core_rst_n low on the cycles on either si
 Scan and BIST
 -------------
 
-The nine chains are stitched by location after placement. Release 2.1 adds its two flops to
-chain 0 (649 flops). In release 2.0 (runs rb5 and rb7) the
-eight core_clk chains hold 647, 640, 641, 640, 640, 640, 640 and 634 flops, and the reg_clk
-chain holds 89, 5,211 flops in all. The 98 spare flops stay outside the chains. In release
+The nine chains are stitched by location after placement. In release 2.2 (run rd4) the
+eight core_clk chains hold 643, 646, 640, 640, 640, 640, 640 and 639 flops, and the reg_clk
+chain holds 92, 5,220 flops in all. The 98 spare flops stay outside the chains. In release
 1.2 the core_clk chains held 633 to 635 flops, except chain 1 with 683, which took the 48
 registers of ECO 1. In shift mode
 scan_en and test_mode are high, every clock gate is open, the SRAM enables are held low and
@@ -163,9 +163,9 @@ west   3      x 11.04, y 215.46, 597.24, 975.24              intake, beside the 
 
 The spares take 13,692 um2 in 882 cells, 1.46% of release 1.2's final cell area
 (939,322 um2). With revision B's clock gating, which took the hold multiplexers off the
-gated registers, the starting utilization in the fixed core is 53.65% with the spares and
-52.97% without them (floorplan report of run rb8, the clean build of release 2.0). Run rb1,
-at an earlier commit of revision B, had started at 53.72% and 53.03%.
+gated registers, the starting utilization in the fixed core is 53.54% with the spares and
+52.86% without them in release 2.2 (floorplan report of run rd1), and was 53.65% and 52.97%
+in release 2.0 (run rb8). All 49 groups are unused in release 2.2.
 
 The spare flops are outside the scan chains, with CLK, D, SCD and SCE tied low, so they
 load neither the clock tree nor the chains and draw no clock power. The scan stitching,
@@ -196,8 +196,8 @@ The supply pins are the TopMetal1 straps, VDD and VSS, running north to south. T
 is left to the chip. We assumed that the chip's TopMetal2 straps cross them on a 150 um
 pitch, starting half a pitch above the core's south edge, and feed the block there in the
 static drop analysis. The block's power and drop figures are at the typical corner with
-the testbench's workload: in run rb7 (release 2.0), 60.9 mW on test=workload
-(5,253 cycles per symbol) and a static drop of 0.142% (1.70 mV) on the worse rail, against
-81.0 mW and 0.092% in run r15 (release 1.2). Of the 3% that each rail
-may lose from the chip's supply pins to the cells, the block's own grid takes that 0.15%; the
+the testbench's workload: in run rd4 (release 2.2), 59.7 mW on test=workload
+(5,253 cycles per symbol) and a static drop of 0.124% (1.48 mV) on the worse rail, against
+60.9 mW and 0.142% in run rb7 (release 2.0). Of the 3% that each rail
+may lose from the chip's supply pins to the cells, the block's own grid takes that 0.13%; the
 chip's grid above TopMetal1 has the rest, and its drop adds to the block's.
