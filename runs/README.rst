@@ -420,7 +420,7 @@ that decided something.
    * - rd4
      - rd3's build in a copy, routed ECO stage with the port window rule and later stages
      - 2
-     - signoff --record: SIGNOFF PASS (30 passed), every own check passed
+     - signoff --record: SIGNOFF PASS (30 passed), every own check passed; --release at 769b97b: SIGNOFF PASS (31 passed)
      - +0.376
      - 0
      - +0.085 func and shift

@@ -203,3 +203,9 @@ DRC 0, LVS clean, coverage 99.66% of lines and 99.14% of branches, mutants 93.3%
 on the placed and final databases, X check, write-back latency 22, clock at both corners
 and modes, fanout (largest copy 10 leaf pins), scan shift through 9 chains (643, 646, 640,
 640, 640, 640, 640, 639 and 92 flops, 5,220 in all).
+
+``signoff run signoff/pnce.toml --release`` in the project's checkout at 769b97b, on rd4's
+build with rd4's views and figures committed, gave ``SIGNOFF PASS pnce: 31 passed; not
+applicable: frozen, levels, faults``. Release 2.2 was built in steps in one build folder,
+each stage redone when the content of its inputs changed; no single ``make signoff`` from a
+clean checkout has built it yet.
